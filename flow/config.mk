@@ -82,6 +82,7 @@ export IO_PLACER_V            = M5 M7
 
 export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_TCL  = $(ERNE_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(ERNE_FLOW)/post_detail_place.tcl
 export ERNE_SCAN_REPORT       = $(REPORTS_DIR)/scan_chains.rpt
 
 # ------------------------------------------------------------------------
@@ -89,9 +90,18 @@ export ERNE_SCAN_REPORT       = $(REPORTS_DIR)/scan_chains.rpt
 # ------------------------------------------------------------------------
 
 export HOLD_SLACK_MARGIN      = 15
+export ERNE_REPAIR_ITERATIONS = 1000
+export PRE_CTS_TCL            = $(ERNE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ERNE_FLOW)/post_cts.tcl
 export SKIP_REPORT_METRICS    = 1
+
+# ------------------------------------------------------------------------
+# Routing and final report
+# ------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(ERNE_FLOW)/pre_global_route.tcl
+export PRE_FINAL_REPORT_TCL   = $(ERNE_FLOW)/pre_final_report.tcl
 
 # ------------------------------------------------------------------------
 # Hook dependencies
@@ -109,5 +119,7 @@ $(ERNE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(ERNE_FILE_LIST) $(ERNE_FLOW)/con
 $(ERNE_RESULTS)/2_1_floorplan.odb: $(ERNE_FLOW)/floorplan.tcl $(ERNE_FLOW)/scan_replace.tcl $(ERNE_SDC_FILE)
 $(ERNE_RESULTS)/3_2_place_iop.odb: $(ERNE_FLOW)/pins.tcl
 $(ERNE_RESULTS)/3_3_place_gp.odb: $(ERNE_FLOW)/scan_stitch.tcl
-$(ERNE_RESULTS)/4_1_cts.odb: $(ERNE_FLOW)/post_cts.tcl $(ERNE_SDC_FILE) $(ERNE_SHIFT_SDC_FILE)
+$(ERNE_RESULTS)/3_5_place_dp.odb: $(ERNE_FLOW)/post_detail_place.tcl
+$(ERNE_RESULTS)/4_1_cts.odb: $(ERNE_FLOW)/pre_cts.tcl $(ERNE_FLOW)/post_cts.tcl $(ERNE_SDC_FILE) $(ERNE_SHIFT_SDC_FILE)
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/6_report.log: $(ERNE_FLOW)/pre_final_report.tcl
 endif
