@@ -117,8 +117,9 @@ module erne_pbr_tb;
   logic        clk     = 1'b0;
   logic        pclk    = 1'b0;
   logic        pll_ref = 1'b0;
-  logic        rst_n   = 1'b0;
-  logic        presetn = 1'b0;
+  logic        rst_n     = 1'b0;
+  logic        presetn   = 1'b0;
+  logic        test_mode = 1'b0;
 
   logic        fe_valid = 1'b0;
   logic [15:0] fe_i     = '0;
@@ -161,7 +162,7 @@ module erne_pbr_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (16'h0000),
     .scan_out    (scan_out),
     .pll_ref     (pll_ref),
@@ -2181,6 +2182,106 @@ module erne_pbr_tb;
     end
   endtask
 
+  // rst_n across two back-to-back transfers, so that the reset also meets a
+  // setup phase that follows the previous acknowledge at once
+  int back_to_back_split = 0;
+
+  task automatic back_to_back_under_rst_n(input real offset_ns);
+    bit          write   [$];
+    logic [11:0] address [$];
+    logic [31:0] data    [$];
+    apb_result_t results [$];
+    logic [31:0] original = 32'h0000_2468;
+    logic [31:0] value    = 32'h0000_1357;
+    logic [31:0] floor_value;
+
+    write   = '{1'b1, 1'b0};
+    address = '{ADDR_FLOOR, ADDR_FLOOR};
+    data    = '{value, 32'h0};
+    reg_write(ADDR_FLOOR, original);
+    @(posedge pclk);
+    #0.1;
+    fork
+      apb_back_to_back(write, address, data, results);
+      begin
+        #(offset_ns);
+        pulse_rst_n();
+      end
+    join
+    repeat (4) @(posedge pclk);
+    if (results.size() != 2) begin
+      fail($sformatf("%0d of 2 back-to-back transfers ended with rst_n at %0.1f ns", results.size(), offset_ns));
+      return;
+    end
+    foreach (results[i]) begin
+      if (results[i].waits < 3 || results[i].waits > 6) begin
+        fail($sformatf("back-to-back transfer %0d with rst_n at %0.1f ns: apb_pready after %0d cycles", i,
+                       offset_ns, results[i].waits));
+      end
+    end
+    if (results[0].data !== 32'h0) begin
+      fail($sformatf("write with rst_n at %0.1f ns: apb_prdata 0x%08h", offset_ns, results[0].data));
+    end
+    if (results[1].error === 1'b1 ? results[1].data !== 32'h0
+        : (results[1].data !== reset_value(ADDR_FLOOR) && (results[0].error || results[1].data !== value))) begin
+      fail($sformatf("read after a %s write with rst_n at %0.1f ns: apb_pslverr %b data 0x%08h",
+                     results[0].error ? "failed" : "completed", offset_ns, results[1].error, results[1].data));
+    end
+    if (!results[0].error && results[1].error) begin
+      back_to_back_split++;
+    end
+    reg_read(ADDR_FLOOR, floor_value);
+    if (floor_value !== reset_value(ADDR_FLOOR)) begin
+      fail($sformatf("FLOOR 0x%08h after rst_n at %0.1f ns into back-to-back transfers", floor_value, offset_ns));
+    end
+  endtask
+
+  // In test_mode the domain's reset follows the pin, so fe_ready falls at the
+  // first clk edge after rst_n falls and rises at the first edge after it rises.
+  task automatic rst_n_in_test_mode(input bench_case source);
+    real fell;
+
+    test_mode = 1'b1;
+    repeat (8) @(posedge clk);
+    #0.2;
+    if (fe_ready !== 1'b1) begin
+      fail("fe_ready low in test_mode before rst_n");
+    end
+    rst_n = 1'b0;
+    fell  = $realtime;
+    @(posedge clk);
+    #0.05;
+    if (fe_ready !== 1'b0 || env_valid !== 1'b0 || env_data !== 12'h000) begin
+      fail($sformatf("test_mode, first clk edge after rst_n fell: fe_ready %b env_valid %b env_data 0x%03h",
+                     fe_ready, env_valid, env_data));
+    end
+    last_env = 12'h000;
+    #(fell + reset_length_ns() - $realtime);
+    rst_n = 1'b1;
+    @(posedge clk);
+    #0.05;
+    if (fe_ready !== 1'b1) begin
+      fail("test_mode: fe_ready not high at the first clk edge after rst_n rose");
+    end
+    sram_clear_history();
+    repeat (8) @(posedge clk);
+    repeat (6) @(posedge pclk);
+    after_rst_n();
+    check_registers("after rst_n in test_mode", 1);
+
+    // One block through the design, then back to the functional mode
+    apply_config(source, 1);
+    results_on = 1;
+    fe_mode    = FE_HIGH;
+    fe_pause   = 0;
+    send_block(source, 0);
+    wait_sent(20000);
+    wait_drained(30000);
+    wait_results(3000);
+    results_pause();
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_reset_clk();
     bench_case   source = load_case("spacing");
     apb_result_t result;
@@ -2253,6 +2354,15 @@ module erne_pbr_tb;
       apb_under_rst_n(step % 2 == 1, -14.0 + 2.9 * real'(step));
     end
 
+    // rst_n across back-to-back transfers
+    for (int step = 0; step < 53; step++) begin
+      back_to_back_under_rst_n(2.3 * real'(step));
+    end
+    note($sformatf("%0d back-to-back pairs with the write completed and the read failed", back_to_back_split));
+    if (back_to_back_split == 0) begin
+      fail("rst_n never met the second of two back-to-back transfers alone");
+    end
+
     // Transfers that start in reset end with an error.
     for (int write = 0; write < 2; write++) begin
       fork
@@ -2314,6 +2424,9 @@ module erne_pbr_tb;
     wait_drained(30000);
     wait_results(3000);
     results_pause();
+
+    // rst_n in test_mode
+    rst_n_in_test_mode(source);
     analyse_streams();
   endtask
 
