@@ -620,7 +620,9 @@ def write_readme(out, cases, command, summary_lines):
     title = "Testbench cases"
     lines = [title, "=" * len(title), "",
              "Every file in this folder and its case folders is generated from the reference",
-             "model by the following command, and must not be edited by hand.", "",
+             "model by the following command, and must not be edited by hand. The folder",
+             "scan_chains is the exception: it holds a hand-written netlist for the scan",
+             "shift simulation and has its own README.", "",
              "::", "", f"    {command}", "",
              "Each case folder holds the files given in the following table. The first line of",
              "every hex file is a comment naming the command.", ""]
