@@ -801,4 +801,39 @@ section scan.chains {
   }
 }
 
+# ------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------
+
+# Logic cells only: taps, fill and decap are left out of both counts.
+section slvt.share {
+  set logic 0
+  set slvt  0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    set name [$master getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    incr logic
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+  if {$logic == 0} {
+    report FAIL slvt.share "no logic cell found"
+  } else {
+    set share [expr {100.0 * $slvt / $logic}]
+    set detail [format "%d of %d logic cells SLVT, %.1f%%" $slvt $logic $share]
+    if {$share <= 25.0} {
+      report PASS slvt.share "$detail, at most 25%"
+    } else {
+      report FAIL slvt.share "$detail, over 25%"
+    }
+  }
+}
+
 finish
