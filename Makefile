@@ -23,7 +23,8 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place place-repair cts route final signoff early ci-flow check-flow \
-        ci ci-signoff ci-taps ci-pll-views ci-model ci-check-flow ci-early ci-floorplan clean
+        own-layout own-pll-slow own-pll-fast own-scan own-reset power-sources \
+        ci ci-signoff ci-taps ci-pll-views ci-model ci-reset-x ci-check-flow ci-early ci-floorplan ci-scan clean
 
 all: final
 
@@ -63,8 +64,36 @@ ci-flow:
 # Sign-off
 # ------------------------------------------------------------------------
 
+FINAL_ODB      := $(RESULTS)/6_final.odb
+OWN_REPORTS    := $(REPORTS)/own
+
+# The project's own checks and reports on the final layout, then every
+# group of the sign-off command. A failing own check does not stop the
+# others or the sign-off run; the make fails at the end.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	@failed=0; \
+	for step in $(OWN_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; }; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) || failed=$$((failed + 1)); \
+	echo "signoff: $$failed failed"; \
+	test $$failed -eq 0
+
+OWN_STEPS := own-layout own-pll-slow own-pll-fast own-scan own-reset
+
+own-layout:
+	test -f $(FINAL_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
+	  SCAN_EXPECTED=1 PLACED_ODB=$(CURDIR)/$(FINAL_ODB)
+
+own-pll-slow own-pll-fast: own-pll-%:
+	test -f $(FINAL_ODB)
+	mkdir -p $(OWN_REPORTS)
+	PLL_ODB=$(FINAL_ODB) PLL_SPEF=$(RESULTS)/6_final.spef PLL_SDC=constraints/erne_pbr_func.sdc PLL_CORNER=$* \
+	  PLL_LIBS="$$($(ORFS) -s print-$(if $(filter slow,$*),SLOW,FAST)_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/pll_pin_report.tcl 2>&1 \
+	  | tee $(OWN_REPORTS)/pll_pins_$*.rpt
 
 early: ci-flow
 	$(MAKE) --no-print-directory ci-early
@@ -74,12 +103,34 @@ early: ci-flow
 check-flow: ci-flow
 	$(MAKE) --no-print-directory ci-check-flow
 
+# Shift through every chain of the final netlist
+own-scan:
+	test -f $(FINAL_ODB)
+	mkdir -p $(OWN_REPORTS)
+	python3 scripts/scan_shift.py $(FINAL_ODB) --report $(REPORTS)/scan_chains.rpt --work build/scan_shift/final 2>&1 \
+	  | tee $(OWN_REPORTS)/scan_shift.rpt
+
+# Four-state run: no output unknown after reset, on the RTL and on the
+# final netlist (idle after reset there, since a stream takes 9 minutes)
+own-reset:
+	test -f $(FINAL_ODB)
+	mkdir -p $(OWN_REPORTS)
+	{ bash scripts/reset_x.sh build/xreset/rtl && \
+	  bash scripts/reset_x.sh --gate $(FINAL_ODB) build/xreset/final; } 2>&1 | tee $(OWN_REPORTS)/reset_x.rpt
+
+# Bump positions for [power] in the sign-off configuration, from the grid
+power-sources:
+	test -f $(RESULTS)/2_floorplan.odb
+	SOURCES_ODB=$(RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit flow/power_sources.tcl 2>&1 \
+	  | grep -E '^(# \[power\]|sources\.)'
+
 # ------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------
 
-CI_STEPS      := ci-signoff ci-taps ci-pll-views ci-model ci-flow ci-check-flow ci-early ci-floorplan
-CI_AFTER_FLOW := ci-check-flow ci-early ci-floorplan
+CI_STEPS      := ci-signoff ci-taps ci-pll-views ci-model ci-reset-x ci-flow ci-check-flow ci-early ci-floorplan \
+                 ci-scan
+CI_AFTER_FLOW := ci-check-flow ci-early ci-floorplan ci-scan
 
 # Every step runs and the last line counts them. The checks of the placed
 # database count as failed without running when the flow failed, so that
@@ -102,7 +153,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci-taps:
 	bash scripts/check_taps.sh
@@ -112,6 +163,13 @@ ci-pll-views:
 
 ci-model:
 	python3 model/test_model.py
+
+ci-reset-x:
+	bash scripts/reset_x.sh build/xreset/ci
+
+ci-scan:
+	test -f $(PLACED)
+	python3 scripts/scan_shift.py $(PLACED) --report $(REPORTS)/scan_chains.rpt --work build/scan_shift/ci
 
 ci-check-flow:
 	test -f $(PLACED)
