@@ -435,12 +435,15 @@ register. The figures come from the unit run of the pass engine
 Taps       12    13    14    15    16    17    18    19    20
 =========  ====  ====  ====  ====  ====  ====  ====  ====  ====
 R          37    37    38    38    39    41    41    41    42
-L          44    44    45    45    46    48    48    48    49
-pass       1068  1068  1069  1069  1070  1072  1072  1072  1073
+L          45    45    46    46    47    49    49    49    50
+pass       1069  1069  1070  1070  1071  1073  1073  1073  1074
 =========  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
-The longest pass is 1,073 cycles at 20 taps, 7 cycles inside the limit of
-1,080. A copy pass lasts 1,031 cycles.
+The longest pass is 1,074 cycles at 20 taps, 6 cycles inside the limit of
+1,080. A copy pass lasts 1,032 cycles. The final adder of the re-filter, the
+EVM unit's energies and the envelope unit's threshold squares each take two
+register stages, since a single stage missed the 889 ps clock by up to 275 ps
+after placement.
 
 8.2 Block timeline
 ------------------
@@ -448,8 +451,8 @@ The longest pass is 1,073 cycles at 20 taps, 7 cycles inside the limit of
 The plan allowed four passes of at most 1,075 cycles, three turnarounds of at
 most 12 cycles and 16 cycles of block start and hand-off, 4,352 cycles in all,
 which leaves 335 cycles of the 4,687-cycle block interval. The RTL turns round
-in at most 9 cycles, and four forced passes of one block take 4,304 cycles at
-12 taps, 4,312 at 16 and 4,324 at 20 (unit run of the pass engine).
+in at most 10 cycles, and four forced passes of one block take 4,312 cycles at
+12 taps, 4,320 at 16 and 4,332 at 20 (unit run of the pass engine).
 
 8.3 Output latency
 ------------------

@@ -55,8 +55,8 @@ module block_control
   // correction is ready after CORRECTION_DELAY cycles, the re-filter needs
   // LOOK_AHEAD later samples, then pre-add, multiply and SUM_STAGES stages
   // before its final adder. The lagged sample meets the final adder after
-  // the SRAM read and one select register, and the output takes the final
-  // adder, saturation and the write register.
+  // the SRAM read and one select register, and the output takes the two
+  // stages of the final adder, saturation and the write register.
   localparam int CORRECTION_DELAY = 32;
   localparam int FLAG_DELAY       = 7;
   localparam int GUARD            = 16;
@@ -68,7 +68,7 @@ module block_control
   // One pad register on the correction input takes R off a multiple of four.
   localparam int PAD_STAGES       = (LAG_UNPADDED % 4 == 0) ? 1 : 0;
   localparam int LAG              = LAG_UNPADDED + PAD_STAGES;
-  localparam int LATENCY          = LAG + SRAM_READ_LATENCY + 4;
+  localparam int LATENCY          = LAG + SRAM_READ_LATENCY + 5;
   localparam int PASS_LAST        = BLOCK_SAMPLES - 1 + LATENCY;
   localparam int CYCLE_W          = $clog2(PASS_LAST + 1);
 
@@ -452,12 +452,13 @@ module block_control
   // Lagged sample for the re-filter's final adder, original for the copy
   // pass and the EVM unit
   logic [SAMPLE_W-1:0] lag_sample;
-  logic [SAMPLE_W-1:0] original_stage [2];
+  logic [SAMPLE_W-1:0] original_stage [3];
 
   always_ff @(posedge engine_clk) begin
     lag_sample        <= first_pass ? input_lag_data : work_lag_data;
     original_stage[0] <= input_lag_data;
     original_stage[1] <= original_stage[0];
+    original_stage[2] <= original_stage[1];
   end
 
   refilter #(
@@ -491,7 +492,7 @@ module block_control
 
   always_ff @(posedge engine_clk) begin
     if (copy_pass) begin
-      output_sample <= original_stage[1];
+      output_sample <= original_stage[2];
     end else begin
       output_sample <= {saturate(corrected_q), saturate(corrected_i)};
     end
@@ -504,7 +505,7 @@ module block_control
     .sample_valid    (sample_valid),
     .sample_last     (sample_last),
     .output_sample   (output_sample),
-    .original_sample (original_stage[1]),
+    .original_sample (original_stage[2]),
     .evm_budget      (active_config.evm_budget),
     .result_valid    (result_valid),
     .within_budget   (within_budget)

@@ -26,12 +26,20 @@ module envelope_unit
   // Threshold squares
   // ----------------------------------------------------------------------
 
+  // The squares are ready three cycles after the thresholds are loaded,
+  // three cycles before the power of the first sample of a pass.
   logic [2*ROW_W-1:0] floor_rows;
   logic [2*ROW_W-1:0] ceiling_rows;
   logic [31:0]        floor_sum;
   logic [31:0]        floor_carry;
   logic [31:0]        ceiling_sum;
   logic [31:0]        ceiling_carry;
+  logic [16:0]        floor_low;
+  logic [15:0]        floor_high_sum;
+  logic [15:0]        floor_high_carry;
+  logic [16:0]        ceiling_low;
+  logic [15:0]        ceiling_high_sum;
+  logic [15:0]        ceiling_high_carry;
   logic [31:0]        floor_square;
   logic [31:0]        ceiling_square;
 
@@ -39,12 +47,22 @@ module envelope_unit
   assign ceiling_rows = booth_carry_save(ROW_W'(ceiling_level), ceiling_level, 1'b0);
 
   always_ff @(posedge clk) begin
-    floor_sum      <= 32'(floor_rows);
-    floor_carry    <= 32'(floor_rows >> ROW_W);
-    ceiling_sum    <= 32'(ceiling_rows);
-    ceiling_carry  <= 32'(ceiling_rows >> ROW_W);
-    floor_square   <= floor_sum + floor_carry;
-    ceiling_square <= ceiling_sum + ceiling_carry;
+    floor_sum     <= 32'(floor_rows);
+    floor_carry   <= 32'(floor_rows >> ROW_W);
+    ceiling_sum   <= 32'(ceiling_rows);
+    ceiling_carry <= 32'(ceiling_rows >> ROW_W);
+  end
+
+  // Low halves with their carries, then high halves
+  always_ff @(posedge clk) begin
+    floor_low          <= {1'b0, floor_sum[15:0]} + {1'b0, floor_carry[15:0]};
+    floor_high_sum     <= floor_sum[31:16];
+    floor_high_carry   <= floor_carry[31:16];
+    ceiling_low        <= {1'b0, ceiling_sum[15:0]} + {1'b0, ceiling_carry[15:0]};
+    ceiling_high_sum   <= ceiling_sum[31:16];
+    ceiling_high_carry <= ceiling_carry[31:16];
+    floor_square       <= {floor_high_sum + floor_high_carry + 16'(floor_low[16]), floor_low[15:0]};
+    ceiling_square     <= {ceiling_high_sum + ceiling_high_carry + 16'(ceiling_low[16]), ceiling_low[15:0]};
   end
 
   // ----------------------------------------------------------------------

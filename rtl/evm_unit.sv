@@ -18,11 +18,21 @@ module evm_unit
   output logic                within_budget
 );
 
-  localparam int ERROR_W     = 44;
-  localparam int REFERENCE_W = 42;
-  localparam int BUDGET_W    = REFERENCE_W + 16;
-  localparam int COMPARE_W   = ERROR_W + 16;
-  localparam int HALF_W      = COMPARE_W / 2;
+  localparam int ERROR_W            = 44;
+  localparam int REFERENCE_W        = 42;
+  localparam int BUDGET_W           = REFERENCE_W + 16;
+  localparam int COMPARE_W          = ERROR_W + 16;
+  localparam int HALF_W             = COMPARE_W / 2;
+
+  // Low and high halves of the energies
+  localparam int SAMPLE_ERROR_W     = 34;
+  localparam int SAMPLE_REFERENCE_W = 32;
+  localparam int ERROR_LOW_W        = ERROR_W / 2;
+  localparam int ERROR_HIGH_W       = ERROR_W - ERROR_LOW_W;
+  localparam int ERROR_UPPER_W      = SAMPLE_ERROR_W - ERROR_LOW_W;
+  localparam int REFERENCE_LOW_W    = REFERENCE_W / 2;
+  localparam int REFERENCE_HIGH_W   = REFERENCE_W - REFERENCE_LOW_W;
+  localparam int REFERENCE_UPPER_W  = SAMPLE_REFERENCE_W - REFERENCE_LOW_W;
 
   // ----------------------------------------------------------------------
   // Difference
@@ -61,14 +71,14 @@ module evm_unit
   // Squares
   // ----------------------------------------------------------------------
 
-  logic [2*ROW_W-1:0] error_rows_i;
-  logic [2*ROW_W-1:0] error_rows_q;
-  logic [2*ROW_W-1:0] reference_rows_i;
-  logic [2*ROW_W-1:0] reference_rows_q;
-  logic [33:0]        error_square [4];
-  logic [31:0]        reference_square [4];
-  logic               square_valid;
-  logic               square_last;
+  logic [2*ROW_W-1:0]            error_rows_i;
+  logic [2*ROW_W-1:0]            error_rows_q;
+  logic [2*ROW_W-1:0]            reference_rows_i;
+  logic [2*ROW_W-1:0]            reference_rows_q;
+  logic [SAMPLE_ERROR_W-1:0]     error_square [4];
+  logic [SAMPLE_REFERENCE_W-1:0] reference_square [4];
+  logic                          square_valid;
+  logic                          square_last;
 
   assign error_rows_i     = booth_carry_save(ROW_W'(magnitude_i), magnitude_i, 1'b0);
   assign error_rows_q     = booth_carry_save(ROW_W'(magnitude_q), magnitude_q, 1'b0);
@@ -76,61 +86,112 @@ module evm_unit
   assign reference_rows_q = booth_carry_save(ROW_W'(original_q), original_q, 1'b1);
 
   always_ff @(posedge clk) begin
-    error_square[0]     <= 34'(error_rows_i);
-    error_square[1]     <= 34'(error_rows_i >> ROW_W);
-    error_square[2]     <= 34'(error_rows_q);
-    error_square[3]     <= 34'(error_rows_q >> ROW_W);
-    reference_square[0] <= 32'(reference_rows_i);
-    reference_square[1] <= 32'(reference_rows_i >> ROW_W);
-    reference_square[2] <= 32'(reference_rows_q);
-    reference_square[3] <= 32'(reference_rows_q >> ROW_W);
+    error_square[0]     <= SAMPLE_ERROR_W'(error_rows_i);
+    error_square[1]     <= SAMPLE_ERROR_W'(error_rows_i >> ROW_W);
+    error_square[2]     <= SAMPLE_ERROR_W'(error_rows_q);
+    error_square[3]     <= SAMPLE_ERROR_W'(error_rows_q >> ROW_W);
+    reference_square[0] <= SAMPLE_REFERENCE_W'(reference_rows_i);
+    reference_square[1] <= SAMPLE_REFERENCE_W'(reference_rows_i >> ROW_W);
+    reference_square[2] <= SAMPLE_REFERENCE_W'(reference_rows_q);
+    reference_square[3] <= SAMPLE_REFERENCE_W'(reference_rows_q >> ROW_W);
     square_valid        <= difference_valid;
     square_last         <= difference_last;
   end
 
-  logic [2*ROW_W-1:0] error_partial;
-  logic [2*ROW_W-1:0] error_rows;
-  logic [2*ROW_W-1:0] reference_partial;
-  logic [2*ROW_W-1:0] reference_rows;
-  logic [33:0]        sample_error;
-  logic [31:0]        sample_reference;
-  logic               energy_valid;
-  logic               energy_last;
+  logic [2*ROW_W-1:0]            error_partial;
+  logic [2*ROW_W-1:0]            error_rows;
+  logic [2*ROW_W-1:0]            reference_partial;
+  logic [2*ROW_W-1:0]            reference_rows;
+  logic [SAMPLE_ERROR_W-1:0]     error_sum;
+  logic [SAMPLE_ERROR_W-1:0]     error_carry;
+  logic [SAMPLE_REFERENCE_W-1:0] reference_sum;
+  logic [SAMPLE_REFERENCE_W-1:0] reference_carry;
+  logic [ERROR_LOW_W:0]          error_low;
+  logic [ERROR_UPPER_W-1:0]      error_upper_sum;
+  logic [ERROR_UPPER_W-1:0]      error_upper_carry;
+  logic [REFERENCE_LOW_W:0]      reference_low;
+  logic [REFERENCE_UPPER_W-1:0]  reference_upper_sum;
+  logic [REFERENCE_UPPER_W-1:0]  reference_upper_carry;
+  logic                          energy_valid;
+  logic                          energy_last;
 
   assign error_partial     = carry_save_add(ROW_W'(error_square[0]), ROW_W'(error_square[1]),
                                             ROW_W'(error_square[2]));
-  assign error_rows        = carry_save_add(ROW_W'(34'(error_partial)), ROW_W'(34'(error_partial >> ROW_W)),
+  assign error_rows        = carry_save_add(ROW_W'(SAMPLE_ERROR_W'(error_partial)),
+                                            ROW_W'(SAMPLE_ERROR_W'(error_partial >> ROW_W)),
                                             ROW_W'(error_square[3]));
   assign reference_partial = carry_save_add(ROW_W'(reference_square[0]), ROW_W'(reference_square[1]),
                                             ROW_W'(reference_square[2]));
-  assign reference_rows    = carry_save_add(ROW_W'(32'(reference_partial)),
-                                            ROW_W'(32'(reference_partial >> ROW_W)), ROW_W'(reference_square[3]));
+  assign reference_rows    = carry_save_add(ROW_W'(SAMPLE_REFERENCE_W'(reference_partial)),
+                                            ROW_W'(SAMPLE_REFERENCE_W'(reference_partial >> ROW_W)),
+                                            ROW_W'(reference_square[3]));
+  assign error_sum         = SAMPLE_ERROR_W'(error_rows);
+  assign error_carry       = SAMPLE_ERROR_W'(error_rows >> ROW_W);
+  assign reference_sum     = SAMPLE_REFERENCE_W'(reference_rows);
+  assign reference_carry   = SAMPLE_REFERENCE_W'(reference_rows >> ROW_W);
 
+  // Low half of each sample energy with its carry
   always_ff @(posedge clk) begin
-    sample_error     <= 34'(error_rows) + 34'(error_rows >> ROW_W);
-    sample_reference <= 32'(reference_rows) + 32'(reference_rows >> ROW_W);
-    energy_valid     <= square_valid;
-    energy_last      <= square_valid & square_last;
+    error_low             <= {1'b0, error_sum[ERROR_LOW_W-1:0]} + {1'b0, error_carry[ERROR_LOW_W-1:0]};
+    error_upper_sum       <= error_sum[SAMPLE_ERROR_W-1:ERROR_LOW_W];
+    error_upper_carry     <= error_carry[SAMPLE_ERROR_W-1:ERROR_LOW_W];
+    reference_low         <= {1'b0, reference_sum[REFERENCE_LOW_W-1:0]}
+                           + {1'b0, reference_carry[REFERENCE_LOW_W-1:0]};
+    reference_upper_sum   <= reference_sum[SAMPLE_REFERENCE_W-1:REFERENCE_LOW_W];
+    reference_upper_carry <= reference_carry[SAMPLE_REFERENCE_W-1:REFERENCE_LOW_W];
+    energy_valid          <= square_valid;
+    energy_last           <= square_valid & square_last;
   end
 
   // ----------------------------------------------------------------------
   // Accumulators
   // ----------------------------------------------------------------------
 
-  logic [ERROR_W-1:0]     error_energy;
-  logic [REFERENCE_W-1:0] reference_energy;
-  logic                   energy_done;
+  // The high halves add the upper sample bits and the carry of the low
+  // halves one cycle after the low halves.
+  logic [ERROR_LOW_W-1:0]       error_energy_low;
+  logic                         error_energy_carry;
+  logic [ERROR_UPPER_W-1:0]     error_upper;
+  logic [ERROR_HIGH_W-1:0]      error_energy_high;
+  logic [REFERENCE_LOW_W-1:0]   reference_energy_low;
+  logic                         reference_energy_carry;
+  logic [REFERENCE_UPPER_W-1:0] reference_upper;
+  logic [REFERENCE_HIGH_W-1:0]  reference_energy_high;
+  logic                         upper_valid;
+  logic                         upper_last;
+  logic [ERROR_W-1:0]           error_energy;
+  logic [REFERENCE_W-1:0]       reference_energy;
+  logic                         energy_done;
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      error_energy     <= '0;
-      reference_energy <= '0;
+      error_energy_low     <= '0;
+      reference_energy_low <= '0;
     end else if (energy_valid) begin
-      error_energy     <= error_energy + ERROR_W'(sample_error);
-      reference_energy <= reference_energy + REFERENCE_W'(sample_reference);
+      {error_energy_carry, error_energy_low}         <= {1'b0, error_energy_low} + {1'b0, error_low[ERROR_LOW_W-1:0]};
+      {reference_energy_carry, reference_energy_low} <= {1'b0, reference_energy_low}
+                                                      + {1'b0, reference_low[REFERENCE_LOW_W-1:0]};
     end
-    energy_done <= energy_last;
+    error_upper     <= error_upper_sum + error_upper_carry + ERROR_UPPER_W'(error_low[ERROR_LOW_W]);
+    reference_upper <= reference_upper_sum + reference_upper_carry + REFERENCE_UPPER_W'(reference_low[REFERENCE_LOW_W]);
+    upper_valid     <= energy_valid;
+    upper_last      <= energy_last;
   end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      error_energy_high     <= '0;
+      reference_energy_high <= '0;
+    end else if (upper_valid) begin
+      error_energy_high     <= error_energy_high + ERROR_HIGH_W'(error_upper) + ERROR_HIGH_W'(error_energy_carry);
+      reference_energy_high <= reference_energy_high + REFERENCE_HIGH_W'(reference_upper)
+                             + REFERENCE_HIGH_W'(reference_energy_carry);
+    end
+    energy_done <= upper_last;
+  end
+
+  assign error_energy     = {error_energy_high, error_energy_low};
+  assign reference_energy = {reference_energy_high, reference_energy_low};
 
   // ----------------------------------------------------------------------
   // Budget times reference energy

@@ -28,11 +28,14 @@ module refilter
   localparam int SUM_W      = PRE_W + 16 + $clog2(MAX_COEFFS);
   localparam int SHIFT      = 14;
   localparam int ROUNDING   = 1 << (SHIFT - 1);
+  localparam int LOW_W      = SUM_W / 2;
+  localparam int HIGH_W     = SUM_W - LOW_W;
 
   // Each product gives two carry-save rows, and the rounding constant of rshr
   // is one more row. The rows are compressed by 3:2 levels in SUM_STAGES
   // stages. The final adder also takes the lagged sample shifted by SHIFT,
-  // so the output is x + rshr(sum, 14) before saturation.
+  // so the output is x + rshr(sum, 14) before saturation. It adds the low
+  // half in one stage and the high half with the low carry in the next.
   localparam int ROWS       = 2 * PRODUCTS + 1;
 
   function automatic int rows_after(input int rows);
@@ -85,6 +88,11 @@ module refilter
     logic [SUM_W-1:0]               product_rows [ROWS];
     logic [SUM_W-1:0]               final_rows [2];
     logic [2*ROW_W-1:0]             final_sum;
+    logic [SUM_W-1:0]               result_sum;
+    logic [SUM_W-1:0]               result_carry;
+    logic [LOW_W:0]                 low_total;
+    logic [HIGH_W-1:0]              high_sum;
+    logic [HIGH_W-1:0]              high_carry;
     logic signed [15:0]             sample;
     logic signed [SUM_W-1:0]        total;
 
@@ -174,11 +182,20 @@ module refilter
     // Final adder with the lagged sample
     assign final_sum = carry_save_add(ROW_W'(final_rows[0]), ROW_W'(final_rows[1]),
                                       ROW_W'(SUM_W'(sample) <<< SHIFT));
+    assign result_sum   = SUM_W'(final_sum);
+    assign result_carry = SUM_W'(final_sum >> ROW_W);
 
     always_ff @(posedge clk) begin
       final_rows[0] <= g_level[LEVELS-1].outputs[0];
       final_rows[1] <= g_level[LEVELS-1].outputs[1];
-      total         <= SUM_W'(final_sum) + SUM_W'(final_sum >> ROW_W);
+    end
+
+    // Low half with its carry, then high half
+    always_ff @(posedge clk) begin
+      low_total  <= {1'b0, result_sum[LOW_W-1:0]} + {1'b0, result_carry[LOW_W-1:0]};
+      high_sum   <= result_sum[SUM_W-1:LOW_W];
+      high_carry <= result_carry[SUM_W-1:LOW_W];
+      total      <= {high_sum + high_carry + HIGH_W'(low_total[LOW_W]), low_total[LOW_W-1:0]};
     end
 
     if (component == 0) begin : g_out_i

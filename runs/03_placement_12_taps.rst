@@ -45,3 +45,15 @@ core (um)                           271 x 170    264.4 x 165.2
 The two CORDIC stages that take two iterations each and the last add of the
 envelope unit's squares are the worst paths left, all within 3 ps. The clock
 tree, hold repair, routing and extraction were not run.
+
+Correction
+==========
+
+The netlist of this run was not that of commit ``439a64b``. Its database
+(``3_6_place_repair_timing.odb``, still in the run's folder) holds the
+registers ``high_sum`` and ``low_total`` in each re-filter component, which
+exist only in the split of the last adds over two stages that was then
+uncommitted. The RTL of ``439a64b`` itself, placed again in runs 05 and 06,
+starts at -275 ps after legalization, not -124 ps. The figures above are
+therefore those of the split, which was committed after run 06.
+

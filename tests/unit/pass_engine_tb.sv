@@ -972,6 +972,30 @@ module pass_engine_tb
   end
 
   // ----------------------------------------------------------------------
+  // Threshold squares
+  // ----------------------------------------------------------------------
+
+  // The squares are built in stages after a load, and a wrong carry moves a
+  // threshold by too little for the flags of random blocks to show it.
+  always @(posedge clk) begin
+    if (!reset && u_block_control.u_envelope_unit.guard_open) begin
+      longint floor_level;
+      longint ceiling_level;
+      floor_level   = longint'(u_block_control.active_config.floor_level);
+      ceiling_level = longint'(u_block_control.active_config.ceiling_level);
+      if (longint'(u_block_control.u_envelope_unit.floor_square) != floor_level * floor_level
+          || longint'(u_block_control.u_envelope_unit.ceiling_square) != ceiling_level * ceiling_level) begin
+        if (errors < 20) begin
+          $display("ERROR cycle %0d: threshold squares %0d and %0d, model %0d and %0d", cycle,
+                   u_block_control.u_envelope_unit.floor_square, u_block_control.u_envelope_unit.ceiling_square,
+                   floor_level * floor_level, ceiling_level * ceiling_level);
+        end
+        errors = errors + 1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Port rules
   // ----------------------------------------------------------------------
 
