@@ -68,7 +68,7 @@ foreach port {pll_ref pll_rf} pll_pin {ref_in rf_out} {
   if {[$layer getDirection] ne "VERTICAL"} {
     error "pins: the PLL's $pll_pin is on [$layer getName], not on a vertical layer"
   }
-  place_pin -pin_name $port -layer [$layer getName] -location [list $x 0] -pin_size {0.024 0.2}
+  place_pin -pin_name $port -layer [$layer getName] -location [list $x 0.1] -pin_size {0.024 0.2}
   $net setDoNotTouch true
 }
 

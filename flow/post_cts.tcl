@@ -6,9 +6,12 @@
 # SRAM clock pins onto the register tree
 # ------------------------------------------------------------------------
 
-# pre_cts.tcl took the 24 SRAM clock pins off the clock net. Each is joined
-# here to the nearest leaf net of the ungated register tree, at most two on
-# one leaf buffer, so that the SRAMs are clocked with the registers.
+# pre_cts.tcl took the 24 SRAM clock pins off the clock net. Each SRAM gets
+# a buffer of its own beside its clock pin, driven from the branch net that
+# feeds the nearest leaf of the ungated register tree. The SRAM then sees
+# the leaf registers' latency plus the extra branch wire. Joined straight to
+# a leaf net 50 to 68 um away (run 06), the far SRAMs were clocked up to
+# 176 ps after the earliest register at the slow corner.
 
 # Follows a clock net up through buffers; returns the port or the first
 # cell other than a buffer that drives it.
@@ -35,6 +38,9 @@ proc erne_clock_source {net} {
 
 proc erne_attach_sram_clocks {} {
   set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+
+  # Leaf buffers of the ungated tree, with the branch net that feeds each
   set leaves {}
   foreach net [$block getNets] {
     if {![string match clknet_* [$net getName]]} { continue }
@@ -44,41 +50,58 @@ proc erne_attach_sram_clocks {} {
     if {![string match BUF* [[$buffer getMaster] getName]]} { continue }
     set flops 0
     foreach iterm [$net getITerms] {
-      if {[string match {*DFF*} [[[$iterm getInst] getMaster] getName]] ||
-          [string match {SDF*} [[[$iterm getInst] getMaster] getName]]} { incr flops }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[string match {*DFF*} $master_name] || [string match {SDF*} $master_name]} { incr flops }
     }
     if {$flops == 0} { continue }
     if {[erne_clock_source $net] ne "port:clk"} { continue }
+    set branch [[$buffer findITerm A] getNet]
     lassign [$buffer getLocation] bx by
-    lappend leaves [list $net $bx $by]
+    lappend leaves [list $branch $bx $by [$buffer getMaster]]
   }
   if {[llength $leaves] == 0} {
     utl::error FLW 1020 "no leaf net of the ungated clk tree found"
   }
-  utl::info FLW 1021 "[llength $leaves] leaf nets of the ungated clk tree."
-  array set used {}
+  utl::info FLW 1021 "[llength $leaves] leaf buffers of the ungated clk tree."
+
+  set index 0
   foreach entry $::erne_sram_clk {
     lassign $entry name old_net
-    set inst [$block findInst $name]
-    set iterm [$inst findITerm clk]
+    set sram  [$block findInst $name]
+    set iterm [$sram findITerm clk]
     lassign [$iterm getAvgXY] ok px py
-    if {!$ok} { lassign [$inst getLocation] px py }
+    if {!$ok} { lassign [$sram getLocation] px py }
+
     set best ""
     set best_d 0
     foreach leaf $leaves {
-      lassign $leaf net bx by
-      set key [$net getName]
-      if {[info exists used($key)] && $used($key) >= 2} { continue }
+      lassign $leaf branch bx by master
       set d [expr {abs($px - $bx) + abs($py - $by)}]
-      if {$best eq "" || $d < $best_d} { set best $net; set best_d $d }
+      if {$best eq "" || $d < $best_d} { set best $leaf; set best_d $d }
     }
-    if {$best eq ""} { utl::error FLW 1022 "no leaf net left for SRAM $name" }
-    $iterm connect $best
-    set key [$best getName]
-    if {[info exists used($key)]} { incr used($key) } else { set used($key) 1 }
-    utl::info FLW 1023 [format "SRAM %s clk on %s, %.1f um from its buffer" \
-      $name $key [expr {$best_d / double([$block getDbUnitsPerMicron])}]]
+    lassign $best branch bx by master
+
+    set buffer [odb::dbInst_create $block $master "clkbuf_sram_$index"]
+    set net    [odb::dbNet_create $block "clknet_sram_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    # Beside the pin edge of the SRAM; detailed placement legalizes it
+    set box [$sram getBBox]
+    if {abs($px - [$box xMin]) < abs($px - [$box xMax])} {
+      set x [expr {[$box xMin] - 3 * $dbu}]
+    } else {
+      set x [expr {[$box xMax] + 1 * $dbu}]
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($py)}]
+    $buffer setPlacementStatus PLACED
+    incr index
+
+    utl::info FLW 1023 [format "SRAM %s clk on %s from %s, leaf %.1f um away" \
+      $name [$net getName] [$branch getName] [expr {$best_d / double($dbu)}]]
   }
+  global_connect
 }
 
 erne_attach_sram_clocks
@@ -110,6 +133,12 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # in a session can't be replaced by the functional one below.
 read_mode $::env(ERNE_SHIFT_SDC_FILE) 0
 unset_case_analysis [get_ports scan_en]
+
+# scan_en reaches 6,888 pins. With it held low in the functional mode no
+# repair buffered it (one buffer drove them all in run 06), so its tree is
+# built here, where it is free.
+repair_design -verbose
+
 set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
 set_false_path -hold -from [all_inputs]
 set_false_path -hold -to   [all_outputs]
