@@ -64,7 +64,10 @@ proc erne_attach_sram_clocks {} {
   }
   utl::info FLW 1021 "[llength $leaves] leaf buffers of the ungated clk tree."
 
-  set index 0
+  # Each SRAM joins its branch net first; the buffers are inserted once the
+  # parasitics have seen the new pins, since insert_buffer refuses a stale
+  # estimate (EST-0104).
+  set joined {}
   foreach entry $::erne_sram_clk {
     lassign $entry name old_net
     set sram  [$block findInst $name]
@@ -80,13 +83,8 @@ proc erne_attach_sram_clocks {} {
       if {$best eq "" || $d < $best_d} { set best $leaf; set best_d $d }
     }
     lassign $best branch bx by master
+    $iterm connect $branch
 
-    set buffer [odb::dbInst_create $block $master "clkbuf_sram_$index"]
-    set net    [odb::dbNet_create $block "clknet_sram_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $branch
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
     # Beside the pin edge of the SRAM; detailed placement legalizes it
     set box [$sram getBBox]
     if {abs($px - [$box xMin]) < abs($px - [$box xMax])} {
@@ -94,12 +92,20 @@ proc erne_attach_sram_clocks {} {
     } else {
       set x [expr {[$box xMax] + 1 * $dbu}]
     }
-    $buffer setLocation [expr {int($x)}] [expr {int($py)}]
-    $buffer setPlacementStatus PLACED
-    incr index
+    lappend joined [list $sram $branch $master $x $py $best_d]
+  }
+  estimate_parasitics -placement
 
-    utl::info FLW 1023 [format "SRAM %s clk on %s from %s, leaf %.1f um away" \
-      $name [$net getName] [$branch getName] [expr {$best_d / double($dbu)}]]
+  set index 0
+  foreach entry $joined {
+    lassign $entry sram branch master x y distance
+    insert_buffer -buffer_cell [$master getName] -net [$branch getName] \
+      -load_pins [get_pins -of_objects [get_cells [$sram getName]] -filter "name == clk"] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name "clkbuf_sram_$index" -net_name "clknet_sram_$index"
+    utl::info FLW 1023 [format "SRAM %s clk on clknet_sram_%d from %s, leaf %.1f um away" \
+      [$sram getName] $index [$branch getName] [expr {$distance / double($dbu)}]]
+    incr index
   }
   global_connect
 }
@@ -133,11 +139,6 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # in a session can't be replaced by the functional one below.
 read_mode $::env(ERNE_SHIFT_SDC_FILE) 0
 unset_case_analysis [get_ports scan_en]
-
-# scan_en reaches 6,888 pins. With it held low in the functional mode no
-# repair buffered it (one buffer drove them all in run 06), so its tree is
-# built here, where it is free.
-repair_design -verbose
 
 set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
 set_false_path -hold -from [all_inputs]
