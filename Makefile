@@ -76,7 +76,7 @@ signoff: final
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(WORK) || failed=$$((failed + 1)); \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 
