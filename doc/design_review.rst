@@ -49,17 +49,18 @@ and the test or run that covers it.
        of about 4 ps at FF read as +86 ps.
      - serious
      - the PLL Liberty states setup -20 ps and hold 115 ps at the pin
-     - ``tests/check_pll_views.py``; the PLL pin reports at the fast and slow
-       corners and the sign-off slack need the routed block, not run yet
+     - ``tests/check_pll_views.py``; the PLL pin reports
+       (``scripts/pll_pin_report.tcl``) at the fast and slow corners after the
+       tree and after routing, kept in runs/07; the sign-off slack
    * - 4
      - A clock gate that powered up shut kept the registers behind it at
        random values through ``rst_n``.
      - serious
      - ``clock_gate`` ORs the synchronized reset into the enable; port
        registers use the ungated clock
-     - bench run ``reset_clk`` (``rst_n`` with the writer idle mid-block);
-       gate-level runs from random and all-ones starts and the four-state
-       Icarus run are not run yet
+     - bench run ``reset_clk`` (``rst_n`` with the writer idle mid-block); the
+       four-state Icarus run (``scripts/reset_x.sh``) on the RTL and the final
+       netlist; signoff's gatesim from random and all-ones starts
    * - 5
      - A flag at sample 16 gave a filtered correction on samples -8 to -1,
        which are dropped.
@@ -106,7 +107,7 @@ and the test or run that covers it.
      - A CORDIC of one iteration a stage gave 24 cycles of latency.
      - minor
      - at most 12 stages, latency at most 20
-     - latency figures (21 cycles), placed timing of run 03
+     - latency figures (21 cycles), timing of the CORDIC stages in run 07
    * - 13
      - Twelve SRAMs in the south row beside the PLL needed 230 um, more than
        the core width.
@@ -171,7 +172,8 @@ for the plan and is fixed in the specification.
      - serious
      - the response data has no reset and changes only when a request is
        taken; such a transfer completes normally with its data
-     - bench run ``reset_clk``, ``rst_n`` at 40 offsets across a transfer
+     - bench run ``reset_clk``, ``rst_n`` at 40 offsets across a transfer and
+       at 53 offsets across two back-to-back transfers
    * - 6
      - Writes after a commit were copied with the committed values at the next
        pass 1, giving a set that nobody committed.
