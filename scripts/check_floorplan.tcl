@@ -123,7 +123,9 @@ section utilization {
       set w [um [$master getWidth]]
       set h [um [$master getHeight]]
       if {[$master getType] ne "BLOCK"} {
-        set cells [expr {$cells + $w * $h}]
+        if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+          set cells [expr {$cells + $w * $h}]
+        }
         continue
       }
       set macros [expr {$macros + $w * $h}]
@@ -354,8 +356,10 @@ section keepout {
         }
       }
     }
+    # dbWire::getBBox returns an optional that Tcl cannot read, so every
+    # routed net is walked
     set wire [$net getWire]
-    if {$wire ne "NULL" && [overlaps [$wire getBBox] $region]} {
+    if {$wire ne "NULL"} {
       set path_iterator [odb::dbWirePathItr]
       set path  [odb::dbWirePath]
       set shape [odb::dbWirePathShape]

@@ -80,8 +80,8 @@ else
   TMPDIR=/tmp yosys -q -l "$build/cell_models.log" "$script" > /dev/null 2>&1 \
     && [ -s "$build/cell_models.v" ] || verdict FAIL "no cell models, see $build/cell_models.log"
 
-  # Tap cells have no Liberty and no pins.
-  for cell in $(grep -oE '^ *TAPCELL[A-Za-z0-9_]*' "$build/erne_pbr_gate.v" | sort -u); do
+  # Tap, filler and decap cells have no model and no signal pins.
+  for cell in $(grep -oE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' "$build/erne_pbr_gate.v" | sort -u); do
     echo -e "module $cell ();\nendmodule"
   done > "$build/physical_cells.v"
   design="$build/cell_models.v $build/physical_cells.v $build/erne_pbr_gate.v"
