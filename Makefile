@@ -22,7 +22,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
          NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place place-repair cts route final signoff early ci-flow check-flow \
+.PHONY: all synth floorplan place place-repair cts route final eco signoff early ci-flow check-flow \
         own-layout own-pll-slow own-pll-fast own-scan own-reset power-sources \
         ci ci-signoff ci-taps ci-pll-views ci-model ci-reset-x ci-check-flow ci-early ci-floorplan ci-scan clean
 
@@ -64,19 +64,27 @@ ci-flow:
 # Sign-off
 # ------------------------------------------------------------------------
 
-FINAL_ODB      := $(RESULTS)/6_final.odb
+ECO_RESULTS    := $(WORK)/results/asap7/erne_pbr/eco
+FINAL_ODB      := $(ECO_RESULTS)/6_final.odb
 OWN_REPORTS    := $(REPORTS)/own
+
+# Last repairs on the routed database, written as the variant eco, from
+# which ORFS's final report and GDS steps run again
+eco: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ERNE_ECO_RESULTS=$(CURDIR)/$(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # The project's own checks and reports on the final layout, then every
 # group of the sign-off command. A failing own check does not stop the
 # others or the sign-off run; the make fails at the end.
-signoff: final
+signoff: eco
 	@failed=0; \
 	for step in $(OWN_STEPS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -D work=$(WORK) || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(WORK) -D variant=eco || failed=$$((failed + 1)); \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 
@@ -90,7 +98,7 @@ own-layout:
 own-pll-slow own-pll-fast: own-pll-%:
 	test -f $(FINAL_ODB)
 	mkdir -p $(OWN_REPORTS)
-	PLL_ODB=$(FINAL_ODB) PLL_SPEF=$(RESULTS)/6_final.spef PLL_SDC=constraints/erne_pbr_func.sdc PLL_CORNER=$* \
+	PLL_ODB=$(FINAL_ODB) PLL_SPEF=$(ECO_RESULTS)/6_final.spef PLL_SDC=constraints/erne_pbr_func.sdc PLL_CORNER=$* \
 	  PLL_LIBS="$$($(ORFS) -s print-$(if $(filter slow,$*),SLOW,FAST)_LIB_FILES | sed 's/^[A-Z_]*: //')" \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/pll_pin_report.tcl 2>&1 \
 	  | tee $(OWN_REPORTS)/pll_pins_$*.rpt

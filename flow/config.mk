@@ -103,6 +103,16 @@ export SKIP_REPORT_METRICS    = 1
 export PRE_GLOBAL_ROUTE_TCL   = $(ERNE_FLOW)/pre_global_route.tcl
 export PRE_FINAL_REPORT_TCL   = $(ERNE_FLOW)/pre_final_report.tcl
 
+# The ECO on the routed database repairs setup and hold to these margins
+# in ps. Hold met sign-off at +3.8 ps in run 07, and a new route moves
+# slack by a few ps.
+export ERNE_ECO_SETUP_MARGIN  = 10
+export ERNE_ECO_HOLD_MARGIN   = 5
+export ERNE_ECO_SLEW_MARGIN   = 20
+
+# The ECO gives each SRAM clock pin this buffer in place of the tree's own.
+export ERNE_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+
 # ------------------------------------------------------------------------
 # Hook dependencies
 # ------------------------------------------------------------------------

@@ -28,7 +28,7 @@ set_propagated_clock [all_clocks]
 
 if {[info exists ::env(PLL_SPEF)] && $::env(PLL_SPEF) ne ""} {
   read_spef $::env(PLL_SPEF)
-  set parasitics "extracted, [file tail $::env(PLL_SPEF)]"
+  set parasitics "extracted, $::env(PLL_SPEF)"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -53,7 +53,7 @@ if {[llength $data_pins] != 25} {
 # ------------------------------------------------------------------------
 
 puts "PLL pin report, corner $::env(PLL_CORNER), parasitics $parasitics"
-puts "database [file tail $::env(PLL_ODB)]"
+puts "database $::env(PLL_ODB)"
 puts ""
 report_clock_latency -clock clk
 
