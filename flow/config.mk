@@ -110,8 +110,10 @@ export ERNE_ECO_SETUP_MARGIN  = 10
 export ERNE_ECO_HOLD_MARGIN   = 5
 export ERNE_ECO_SLEW_MARGIN   = 20
 
-# The ECO gives each SRAM clock pin this buffer in place of the tree's own.
+# The ECO gives each SRAM clock pin and the tree's buffers these cells in
+# place of BUFx24, to bring the drop under them down.
 export ERNE_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export ERNE_TREE_BUFFER       = BUFx16f_ASAP7_75t_L
 
 # ------------------------------------------------------------------------
 # Hook dependencies

@@ -158,6 +158,23 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1034 "$resized SRAM clock buffers resized to $sram_buffer."
 
+# With the SRAM buffers smaller the drop peaked at 2.18% under a BUFx24 of the
+# register tree (run 07), so the tree's buffers step down one size too; the
+# repairs below take up the change in latency.
+set tree_buffer $::env(ERNE_TREE_BUFFER)
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {([string match clkbuf_* $name] || [string match delaybuf_* $name]) &&
+      ![string match clkbuf_sram_* $name] &&
+      [[$inst getMaster] getName] eq "BUFx24_ASAP7_75t_L"} {
+    replace_cell [get_cells $name] $tree_buffer
+    incr resized
+  }
+}
+utl::info FLW 1037 "$resized clock tree buffers resized to $tree_buffer."
+report_clock_skew -setup -digits 1
+
 # ------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------
