@@ -24,7 +24,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place place-repair cts route final eco signoff early ci-flow check-flow \
         own-layout own-pll-slow own-pll-fast own-scan own-reset power-sources \
-        ci ci-signoff ci-taps ci-pll-views ci-model ci-reset-x ci-check-flow ci-early ci-floorplan ci-scan clean
+        ci ci-signoff ci-units ci-taps ci-pll-views ci-model ci-reset-x ci-check-flow ci-early ci-floorplan ci-scan clean
 
 all: final
 
@@ -136,8 +136,8 @@ power-sources:
 # CI
 # ------------------------------------------------------------------------
 
-CI_STEPS      := ci-signoff ci-taps ci-pll-views ci-model ci-reset-x ci-flow ci-check-flow ci-early ci-floorplan \
-                 ci-scan
+CI_STEPS      := ci-signoff ci-units ci-taps ci-pll-views ci-model ci-reset-x ci-flow ci-check-flow ci-early \
+                 ci-floorplan ci-scan
 CI_AFTER_FLOW := ci-check-flow ci-early ci-floorplan ci-scan
 
 # Every step runs and the last line counts them. The checks of the placed
@@ -162,6 +162,10 @@ ci:
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+# Lint and unit benches of the CORDIC, output unit, APB bridge and register file
+ci-units:
+	bash tests/unit/run_units.sh build/units/ci
 
 ci-taps:
 	bash scripts/check_taps.sh

@@ -62,8 +62,13 @@ proc pad_points {straps x y pad} {
 # ------------------------------------------------------------------------
 
 # A regular grid of 16 um pads at 40 um pitch, centred on the die, with VDD
-# and VSS in a checkerboard. No bump stands over the PLL or its keep-out,
-# which carry no digital strap.
+# and VSS in a checkerboard. The grid has as many columns and rows as fit
+# with every pad inside the die, so that the outermost bumps stand at most
+# about one pitch from the die's edges. No bump stands over the PLL or its
+# keep-out, which carry no digital strap. The checkerboard's phase puts VDD
+# on both northern corner sites and VSS on the site lost to the PLL: with
+# the opposite phase, VDD's drop read 2.08% on run 07's layout, and 1.86%
+# with this one.
 set pitch   40.0
 set pad     16.0
 set keepout 8.0
@@ -81,8 +86,8 @@ set pll_y0  [ord::dbu_to_microns [$pll_box yMin]]
 set pll_x1  [ord::dbu_to_microns [$pll_box xMax]]
 set pll_y1  [ord::dbu_to_microns [$pll_box yMax]]
 
-set columns [expr {int($die_w / $pitch)}]
-set rows    [expr {int($die_h / $pitch)}]
+set columns [expr {int(($die_w - $pad) / $pitch) + 1}]
+set rows    [expr {int(($die_h - $pad) / $pitch) + 1}]
 set x0      [expr {($die_w - ($columns - 1) * $pitch) / 2.0}]
 set y0      [expr {($die_h - ($rows - 1) * $pitch) / 2.0}]
 set strap_list [dict create VDD [straps $block VDD] VSS [straps $block VSS]]
@@ -95,7 +100,7 @@ for {set row 0} {$row < $rows} {incr row} {
     if {$x < $pll_x1 + $keepout + $pitch / 4.0 && $y < $pll_y1 + $keepout + $pitch / 4.0} {
       continue
     }
-    set net    [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    set net    [expr {($row + $column) % 2 ? "VDD" : "VSS"}]
     set points [pad_points [dict get $strap_list $net] $x $y $pad]
     if {$points eq ""} {
       error "power_sources: no $net strap under the bump at ($x, $y)"

@@ -166,6 +166,12 @@ module apb_tb;
     waits = 0;
     forever begin
       @(posedge pclk);
+      // presetn resets the whole bus, the master included: a master in reset
+      // gives the transfer up at its next edge
+      if (!presetn) begin
+        waits = -1;
+        break;
+      end
       if (apb_pready) begin
         break;
       end
@@ -435,7 +441,8 @@ module apb_tb;
     check_read(12'h008, 32'h0000_0C00, 1'b0);
   endtask
 
-  // presetn falls at an offset after the setup phase of a write
+  // presetn falls at an offset after the pclk edge ahead of a write's setup
+  // phase, so the sweep starts before the bridge takes the write
   task automatic presetn_during_write(input real offset);
     logic [31:0] data;
     bit error;
@@ -455,7 +462,8 @@ module apb_tb;
         presetn = 1'b1;
       end
     join
-    // A cut transfer never sees pready, and the master gives up on it
+    // A cut transfer never sees pready, and the master, reset with the bus,
+    // gives it up
     if (waits >= 0 && error) begin
       fail("write cut by presetn ended with pslverr");
     end
@@ -660,7 +668,8 @@ module apb_tb;
       rst_n_short_pulse(-6.0 + 1.1 * step);
     end
 
-    // presetn at offsets across a write, whose cut transfers never end
+    // presetn at offsets across a write, from before its setup edge, whose cut
+    // transfers the master gives up
     wait_checked = 1'b0;
     for (int step = 0; step < 24; step++) begin
       presetn_during_write(0.2 + 2.3 * step);
