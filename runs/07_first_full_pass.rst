@@ -191,3 +191,38 @@ The own checks on the same layout passed: the layout check (11 items, SLVT
 6.4%), the scan shift of all 16 chains (7,178 flops, 92 s) and the four-state
 runs on the RTL and the final netlist. ``make signoff`` was not run from a
 clean checkout; its steps were started one at a time here.
+
+6. Bump plan after the run
+==========================
+
+The grid's drop was read per 20 um tile from sign-off's
+``ir/VDD.voltage.csv`` of section 5. The worst tiles lay where ``VDD`` had
+no bump near: the north-west corner (13.1 to 14.6 mV), the tile north of the
+PLL, whose bump site falls in the keep-out and belonged to ``VDD``
+(14.2 mV), and tiles at ``VSS`` bumps 40 um from the next ``VDD`` one
+(14.4 mV). ``VSS``, which had a bump on the north-west corner site, peaked at
+8.7 mV. So the grid itself was not the limit; the bump plan was.
+
+``flow/power_sources.tcl`` had given the die 6 columns of bumps
+(``int(die width / pitch)``), which left 35 um between the outer columns and
+the die's west and east edges. It now gives as many columns and rows as fit
+with every 16 um pad inside the die: 7 columns by 4 rows at the same 40 um
+pitch, 27 sites with the PLL's one left out. Both phases of the
+checkerboard were measured with ``signoff run --only ir`` on this run's ECO
+layout (7 min 25 s each, side by side):
+
+====================================  ==============  ==============
+Figure                                VDD on the      VSS on the
+                                      northern        northern
+                                      corners         corners
+====================================  ==============  ==============
+bumps VDD / VSS                       14 / 13         13 / 14
+drop on VDD                           1.86%, 13.0 mV  2.08%, 14.5 mV
+drop on VSS                           1.58%, 11.0 mV  1.21%, 8.5 mV
+worst VDD cell                        clkbuf_3_2_0_clk_regs (61.7, 108.8)
+====================================  ==============  ==============
+
+The first phase, in which the PLL's site is a ``VSS`` one, was committed
+(``77e6c77``). ``VDDA`` and ``VSSA`` are unchanged (0.13%, 0.04%). The
+layout itself did not change, so these figures stand for run 07's database
+only; the run from a clean checkout repeats them.
