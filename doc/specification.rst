@@ -384,6 +384,12 @@ register file. Each gate ORs its domain's synchronized reset into its enable,
 so every gated register sees clock edges during reset, and takes ``scan_en`` as
 its test enable. The registers at the ports run on the ungated clock.
 
+The output unit's gate is enabled from the first sample of a stream until
+the stream ends, while its CORDIC and scaling pipeline holds a sample, and in
+every cycle that carries a first sample or a ready block. When the stream has
+ended and the pipeline is empty, the gate stops the unit's clock, so an idle
+output unit draws no clock power.
+
 7.3 Modes
 ---------
 

@@ -215,3 +215,20 @@ says    = "fe_ready is x"
 patch   = "tests/faults/reset_x_env_valid.patch"
 command = "bash scripts/reset_x.sh"
 says    = "env_valid in reset is x"
+
+# Mutants that the block's bench cannot reach, caught by the unit benches
+
+[[fault]]
+patch   = "tests/faults/mutant_flag_saturation.patch"
+command = "bash tests/unit/run_units.sh build/units/fault"
+says    = "FAIL  envelope_unit_tb"
+
+[[fault]]
+patch   = "tests/faults/mutant_apb_hold_ack.patch"
+command = "bash tests/unit/run_units.sh build/units/fault"
+says    = "FAIL  apb_ratio_tb"
+
+[[fault]]
+patch   = "tests/faults/mutant_gate_enable.patch"
+command = "bash tests/unit/run_units.sh build/units/fault"
+says    = "FAIL  output_unit_tb"

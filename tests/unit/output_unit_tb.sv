@@ -11,6 +11,10 @@ module output_unit_tb;
   localparam int BLOCKS  = 7;
   localparam int LATENCY = 21;
 
+  // Cycles after the output goes idle by which the last stop strobe has
+  // left the pipeline, above the latency limit of 23
+  localparam int GATE_DRAIN = 32;
+
   logic                clk = 1'b0;
   logic                reset;
   output_config_t      output_config;
@@ -289,6 +293,14 @@ module output_unit_tb;
   int env_spacing_bad;
   int stop_count;
   int underrun_count;
+  int quiet_cycles;
+  int quiet_edges;
+  int active_until;
+  int gated_edges;
+  int counted_edges;
+  int drain_edges;
+  int drain_edges_max;
+  bit quiet_edge;
 
   task automatic fail(input string text);
     errors++;
@@ -535,14 +547,49 @@ module output_unit_tb;
     end
   endtask
 
+  // ----------------------------------------------------------------------
+  // Clock gate
+  // ----------------------------------------------------------------------
+
+  // The gated clock must stop once the output is idle, its pipeline has
+  // drained and neither a first sample nor a ready block is at the inputs.
+  // The edge of a cycle is counted at the following falling edge, after the
+  // decision that the rising-edge block has made for it.
+  always @(posedge dut.gated_clk) begin
+    gated_edges++;
+  end
+
+  always @(negedge clk) begin
+    if (gated_edges != counted_edges) begin
+      if (quiet_edge) begin
+        quiet_edges++;
+        if (quiet_edges <= 5) begin
+          fail("gated clock running while the output is idle");
+        end
+      end else if (m_idle && !reset) begin
+        drain_edges++;
+        if (drain_edges > drain_edges_max) drain_edges_max = drain_edges;
+      end
+    end
+    if (!m_idle || reset) begin
+      drain_edges = 0;
+    end
+    counted_edges = gated_edges;
+  end
+
   logic [11:0] env_held;
   logic [15:0] fcw_held;
   logic        reset_previous;
   bit          model_active;
 
   always @(posedge clk) begin
+    quiet_edge = !reset && !first_sample && !block_ready && m_idle && cycle > active_until + GATE_DRAIN;
+    if (quiet_edge) begin
+      quiet_cycles++;
+    end
     if (reset) begin
       model_reset();
+      active_until = cycle;
       if (cycle > 20 && (env_data !== 12'd0 || pll_fcw !== 16'd0 || env_valid || pll_fcw_strobe || output_active)) begin
         if (cycle > reset_at + 4) begin
           fail("outputs not cleared in reset");
@@ -551,6 +598,9 @@ module output_unit_tb;
     end else begin
       model_active = !m_idle;
       model_cycle();
+      if (!m_idle) begin
+        active_until = cycle;
+      end
 
       // Reads
       if (read_request) begin
@@ -626,6 +676,14 @@ module output_unit_tb;
     fcw_latency_max = 0;
     stop_count      = 0;
     underrun_count  = 0;
+    quiet_cycles    = 0;
+    quiet_edges     = 0;
+    active_until    = 0;
+    gated_edges     = 0;
+    counted_edges   = 0;
+    drain_edges     = 0;
+    drain_edges_max = 0;
+    quiet_edge      = 1'b0;
     env_spacing_bad = 0;
     for (int g = 0; g < 9; g++) begin
       gap_seen[g] = 0;
@@ -645,6 +703,14 @@ module output_unit_tb;
     $display("latency read to env_data %0d..%0d, read to fcw %0d..%0d cycles", env_latency_min, env_latency_max, fcw_latency_min, fcw_latency_max);
     if (env_latency_min != LATENCY || env_latency_max != LATENCY || fcw_latency_min != LATENCY || fcw_latency_max != LATENCY) begin
       fail($sformatf("latency is not %0d on both paths", LATENCY));
+    end
+    $display("clock gate: %0d idle cycles checked, %0d with an edge, at most %0d edges after going idle",
+             quiet_cycles, quiet_edges, drain_edges_max);
+    if (quiet_cycles < 5000) begin
+      fail("too few idle cycles to check the clock gate");
+    end
+    if (quiet_edges != 0) begin
+      fail($sformatf("gated clock ran in %0d idle cycles", quiet_edges));
     end
     if (stop_count != 4 || underrun_count != 2) begin
       fail("expected four stop strobes and two underruns");
