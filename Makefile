@@ -23,7 +23,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place place-repair cts route final eco signoff early ci-flow check-flow \
-        own-layout own-pll-slow own-pll-fast own-scan own-reset power-sources \
+        own-layout own-pll-slow own-pll-fast own-scan own-reset power-sources views \
         ci ci-signoff ci-units ci-taps ci-pll-views ci-model ci-reset-x ci-check-flow ci-early ci-floorplan ci-scan clean
 
 all: final
@@ -126,6 +126,38 @@ own-reset:
 	{ bash scripts/reset_x.sh build/xreset/rtl && \
 	  bash scripts/reset_x.sh --gate $(FINAL_ODB) build/xreset/final; } 2>&1 | tee $(OWN_REPORTS)/reset_x.rpt
 
+# ------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------
+
+HANDOFF       := $(WORK)/handoff
+VIEW_LIBS_slow    = $(ORFS) -s print-SLOW_LIB_FILES
+VIEW_LIBS_fast    = $(ORFS) -s print-FAST_LIB_FILES
+VIEW_LIBS_typical = $(ORFS) -s print-TC_NLDM_LIB_FILES
+
+# GDS, netlist, parasitics and constraints of the final layout, its
+# abstract, and one timing model for each corner
+views:
+	test -f $(FINAL_ODB)
+	mkdir -p $(HANDOFF)
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/erne_pbr.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/erne_pbr.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/erne_pbr.spef
+	cp constraints/erne_pbr_func.sdc constraints/erne_pbr_shift.sdc $(HANDOFF)/
+	for corner in slow typical fast; do \
+	  case $$corner in \
+	    slow)    libs="$$($(VIEW_LIBS_slow) | sed 's/^[A-Z_]*: //')" ;; \
+	    fast)    libs="$$($(VIEW_LIBS_fast) | sed 's/^[A-Z_]*: //')" ;; \
+	    typical) libs="$$($(VIEW_LIBS_typical) | sed 's/^[A-Z_]*: //') \
+	                   $$($(ORFS) -s print-FAKERAM_LIB | sed 's/^[A-Z_]*: //') views/pm_pll_tt.lib" ;; \
+	  esac; \
+	  VIEW_ODB=$(FINAL_ODB) VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_SDC=constraints/erne_pbr_func.sdc \
+	    VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_views.tcl \
+	    > $(HANDOFF)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF)
+
 # Bump positions for [power] in the sign-off configuration, from the grid
 power-sources:
 	test -f $(RESULTS)/2_floorplan.odb
@@ -163,7 +195,8 @@ ci:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-# Lint and unit benches of the CORDIC, output unit, APB bridge and register file
+# Lint and unit benches of the CORDIC, envelope unit, output unit, APB bridge
+# and register file
 ci-units:
 	bash tests/unit/run_units.sh build/units/ci
 
