@@ -10,7 +10,7 @@ Runs
 Each run that decided something has a record beside this file. The figures of
 the following table come from the flow's logs and from OpenSTA sessions on the
 named database, at the slow corner, with placement parasitics up to the tree
-and the sign-off command's extraction for run 07. Run 03 held the split of the
+and the sign-off command's extraction for runs 07 and 08. Run 03 held the split of the
 last adds before it was committed (see its record).
 
 ===  ==========================  =========  ========  =========  ======  ========  =====  ===========
@@ -24,13 +24,16 @@ Run  Stage reached               Taps       WNS (ps)  TNS (ns)   Hold    Overflo
 05   placed repair, stopped      12         n/a       n/a        n/a     n/a       n/a    n/a
 06   detailed route, stopped     12         -181.0    -14.4      +15     0         16446  n/a
 07   routed GDS, ECO, sign-off   12         +9.8      0          +3.5    0         0      85,013
+08   make signoff, clean clone   12         +9.8      0          +3.5    0         0      85,013
 ===  ==========================  =========  ========  =========  ======  ========  =====  ===========
 
 Records: ``01_first_synthesis.rst``, ``02_placement_16_taps.rst``,
 ``03_placement_12_taps.rst``, ``04_clock_tree_12_taps.rst``,
-``05_tree_and_route_without_split.rst`` (runs 05 and 06) and
-``07_first_full_pass.rst``. The TNS of run 04 is the start-point total of the
+``05_tree_and_route_without_split.rst`` (runs 05 and 06),
+``07_first_full_pass.rst`` and ``08_clean_rebuild.rst``. The TNS of run 04 is the start-point total of the
 repair's log; that of run 06 the endpoint total after the tree's repair, and
-its DRC count the router's after its first pass. Run 07's figures are those
-of sign-off after its ECO stage; the steps before it are in its record. Cells
+its DRC count the router's after its first pass. The figures of runs 07 and 08
+are those of sign-off after the ECO stage; the steps before it are in their
+records. Run 08 is ``make signoff`` from a clean clone and repeated run 07's
+figures. Cells
 count placed instances without fill, decap or tap.
