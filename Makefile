@@ -199,7 +199,10 @@ views-models: views-constraints
 	for corner in $(VIEW_CORNERS); do \
 	  log=$(VIEW_LOGS)/model_$$corner.log; \
 	  VIEW_STEP=model $(VIEW_LAYOUT) VIEW_SDC=$(HANDOFF)/erne_pbr_model_$$corner.sdc VIEW_CORNER=$$corner \
+	    VIEW_ARCS=$(VIEW_LOGS)/model_arcs_$$corner.txt \
 	    VIEW_LIBS="$$(cat $(VIEW_LOGS)/libs_$$corner.txt)" $(VIEW_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  python3 scripts/model_outputs.py --lib $(HANDOFF)/erne_pbr_$$corner.lib \
+	    --arcs $(VIEW_LOGS)/model_arcs_$$corner.txt || exit 1; \
 	done
 
 views-abstract:

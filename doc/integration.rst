@@ -151,7 +151,8 @@ final database and its extraction, with the constraints of
 Ports                          Arcs
 =============================  ===================================================================
 clocked inputs                 setup and hold against ``clk`` or ``pclk``, as scalars
-outputs                        clock-to-output from ``clk`` or ``pclk``, as tables over the load
+outputs                        clock-to-output from ``clk`` or ``pclk``, as tables over the load,
+                               measured at the port (see below)
 ``clk``, ``pclk``              the block's insertion delay as clock-tree-path arcs
 ``rst_n``, ``presetn``         none: asynchronous at the pins
 ``scan_en``, ``test_mode``     none: held at 0 in mode ``func``
@@ -199,19 +200,36 @@ hold the top level takes the output budget's minimum instead: no output
 changes before the mean clock arrival of section 4 after the clock edge, as
 sign-off met with the budgets' ``-min 0``.
 
+``write_timing_model`` takes each output's arc from its driver's table at
+the lumped load of wire and port, so it loses the resistance of the wire
+between the output buffer and the port. On ``env_data``, whose buffers stand
+60 to 105 um from their pins on the north edge, that made the latest output
+up to 4.9 ps early at the fast corner and the slew at the port up to 90 ps
+too sharp (run 11). ``make views`` therefore measures every clock-to-output
+arc again in the model's own session, flat with the SPEF: the latest arrival
+and the slew at the port, for each launching clock and edge, at each
+external load of the model's tables (``scripts/handoff_views.tcl``), and
+``scripts/model_outputs.py`` writes them into the model. Each output pin
+keeps the capacitance of its wire, and each table's index is that
+capacitance plus the external load of the measurement, so that a top level
+that adds its own load to the pin's capacitance reads the measured point.
+The slews at the port that a top level sees are those of the table: at
+``env_data`` they reach 160 ps at the slow corner with the 5 fF of the
+datasheet's load.
+
 The QA (``make views-check``, ``scripts/check_views.py``) times every port of
 each model and of the flat netlist with its SPEF in OpenSTA, at the same
-corner and constraints, and compares the slacks. The models must agree with
-flat timing within 5 ps at every input check and every latest output, with and
-without the derates of the top level, and the block's OCV at the inputs must
-stay within the margins above. In run 11 the input checks agree to 0.01 ps.
-The latest outputs of the models are up to 3.1 ps (slow), 3.8 ps (typical)
-and 4.9 ps (fast) early on ``env_data``, because the model leaves out the
-resistance of the block's long output wires to the north edge in front of
-the external load. With the top level's 5% derate, ``env_data[2]`` at the
-fast corner is 5.2 ps early, over the 5 ps of the QA, which is therefore
-open (``signoff/pending``): a top level must allow 6 ps on the block's
-latest outputs at the fast corner.
+corner and constraints, and compares the slacks and the output slews. The
+models must agree with flat timing within 5 ps at every input check and every
+latest output, with and without the derates of the top level; the slew at
+each output port that has an arc must agree within 5% or 2 ps; and the
+block's OCV at the inputs must stay within the margins above. On run 11's
+layout the input checks agree to 0.01 ps, the latest outputs to 0.34 ps
+(0.35 ps with the derates) and the output slews to 0.55 ps; the QA passed
+its 79 checks. With the models as ``write_timing_model`` writes them, it
+failed 4: the output slews at every corner (``env_data[0]`` 114.5 ps flat
+against 64.0 ps at fast) and ``env_data[2]``'s latest output with the
+derates at fast (5.2 ps).
 
 6. Power
 ========

@@ -20,6 +20,9 @@ TIMEOUT_S = 1800
 # Model against flat timing of the same port at the same corner, and the
 # share of the block's own OCV that the model leaves to the top level
 TOLERANCE_PS  = 5.0
+# Output slew at the port, model against flat: 5% of flat or 2 ps
+SLEW_TOLERANCE = 0.05
+SLEW_FLOOR_PS = 2.0
 SDC_TOLERANCE_PS = 0.1
 OCV_ALLOWANCE = {"slow": 30.0, "typical": 25.0, "fast": 20.0}
 
@@ -413,6 +416,9 @@ REPORT = """puts "BEGIN {tag}"
 foreach port [concat [all_inputs] [all_outputs]] {{
   puts "SLACK [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
 }}
+foreach port [all_outputs] {{
+  puts "SLEW [get_full_name $port] [get_property $port slew_max]"
+}}
 puts "END {tag}"
 """
 
@@ -453,6 +459,21 @@ def slacks(output, tag):
                 value = None
             values.append(value if value is not None and abs(value) < 1e20 else None)
         found[match.group(1)] = tuple(values)
+    return found
+
+
+def slews(output, tag):
+    block = re.search(rf"^BEGIN {tag}\n(.*?)^END {tag}", output, re.S | re.M)
+    if not block:
+        return None
+    found = {}
+    for line in block.group(1).splitlines():
+        match = re.fullmatch(r"SLEW (\S+) (\S+)", line.strip())
+        if match:
+            try:
+                found[match.group(1)] = float(match.group(2))
+            except ValueError:
+                found[match.group(1)] = None
     return found
 
 
@@ -511,6 +532,10 @@ def timing_corner(corner, handoff, libs_dir, work):
             if not found:
                 return {"error": f"sta {name}: no {tag} slack report"}
             result[(name, tag)] = found
+        found = slews(output, "nominal")
+        if not found:
+            return {"error": f"sta {name}: no output slew report"}
+        result[(name, "slew")] = found
         if name == "flat":
             result["unread"] = {m.group(1) for m in re.finditer(r"^LOADS (\S+) 0$", output, re.M)}
             if not re.search(r"^LOADS ", output, re.M):
@@ -582,7 +607,7 @@ def compare_corner(corner, result):
     flat, model = result[("flat", "nominal")], result[("model", "nominal")]
     flat_ocv, model_ocv = result[("flat", "derated")], result[("model", "derated")]
     figures = {"ports": 0, "setup": 0.0, "hold": 0.0, "out_max": 0.0, "out_min": 0.0,
-               "ocv_setup": 0.0, "ocv_hold": 0.0, "ocv_out": 0.0, "unread": 0}
+               "ocv_setup": 0.0, "ocv_hold": 0.0, "ocv_out": 0.0, "unread": 0, "slew": 0.0}
     unread = result["unread"]
     armed = [name for name in sorted(unread) if name in model and model[name] != (None, None)]
     check(f"timing {corner} unread inputs have no arc in the model", not armed, f"arcs on {armed[:6]}")
@@ -624,6 +649,21 @@ def compare_corner(corner, result):
             else:
                 figures["ocv_setup" if index == 0 else "ocv_hold"] = max(
                     figures["ocv_setup" if index == 0 else "ocv_hold"], ocv)
+    slew_misses = []
+    flat_slew, model_slew = result[("flat", "slew")], result[("model", "slew")]
+    # Constant outputs (tie cells) have no arc in either and are left out
+    for name in sorted(outputs):
+        if flat[name][0] is None and model[name][0] is None:
+            continue
+        a, b = flat_slew.get(name), model_slew.get(name)
+        if a is None or b is None:
+            slew_misses.append(f"{name} slew flat {a} model {b}")
+            continue
+        figures["slew"] = max(figures["slew"], abs(a - b))
+        if abs(a - b) > max(SLEW_FLOOR_PS, SLEW_TOLERANCE * a):
+            slew_misses.append(f"{name} slew flat {a:.1f} model {b:.1f} ps")
+    check(f"timing {corner} model output slew within {SLEW_TOLERANCE:.0%} or {SLEW_FLOOR_PS} ps of flat",
+          not slew_misses, "; ".join(slew_misses[:6]))
     inputs = figures["ports"] - len(outputs - unread)
     check(f"timing {corner} inputs and outputs compared", inputs > 0 and len(outputs) > 0,
           f"{inputs} inputs, {len(outputs)} outputs")
@@ -689,11 +729,11 @@ def main():
         # Largest difference between model and flat in ps, by kind of check;
         # out min is the earliest output change, which the model does not hold
         print(f"figure {'corner':8} {'ports':>5} {'unread':>6} {'setup':>6} {'hold':>6} {'out max':>8} "
-              f"{'out min':>8} {'OCV setup':>10} {'OCV hold':>9} {'OCV out':>8}")
+              f"{'out min':>8} {'OCV setup':>10} {'OCV hold':>9} {'OCV out':>8} {'out slew':>8}")
         for corner, f in table:
             print(f"figure {corner:8} {f['ports']:5d} {f['unread']:6d} {f['setup']:6.2f} {f['hold']:6.2f} "
                   f"{f['out_max']:8.2f} {f['out_min']:8.2f} {f['ocv_setup']:10.1f} {f['ocv_hold']:9.1f} "
-                  f"{f['ocv_out']:8.2f}")
+                  f"{f['ocv_out']:8.2f} {f['slew']:8.2f}")
 
         for (mode, corner), (setup, hold) in sorted(worst.items()):
             print(f"figure worst slack, stand-alone SDC, {mode} {corner}: setup {setup:.1f} ps, hold {hold:.1f} ps")

@@ -214,6 +214,51 @@ if {$step eq "model"} {
     fail "no timing model was written for $corner"
   }
   puts "handoff_views: wrote $lib_file"
+
+  # write_timing_model takes each output's arc from its driver's table at
+  # the lumped load of wire and port, so the resistance of a long wire to
+  # the port is lost (up to 4.9 ps early at fast on env_data in run 11).
+  # The arcs are measured here at the port instead, flat with the SPEF, at
+  # each external load of the model's tables, and scripts/model_outputs.py
+  # writes them into the model. A load set after the SPEF drops the net's
+  # parasitics in OpenSTA, so the SPEF is read again for each load.
+  require {VIEW_ARCS}
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set loads {}
+  foreach {all values} [regexp -all -inline {cell_rise\(\w+\)\s*\{\s*index_1\("([^"]+)"\)} $text] {
+    lappend loads {*}[lmap value [split $values ,] {string trim $value}]
+  }
+  set loads [lsort -real -unique $loads]
+  if {[llength $loads] < 2} {
+    fail "no load index in the output arcs of $lib_file"
+  }
+  set lines {}
+  foreach load $loads {
+    set_load $load [all_outputs]
+    read_spef $::env(VIEW_SPEF)
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      foreach clock [all_clocks] {
+        foreach rf {rise fall} {
+          set ends [find_timing_paths -rise_from $clock -${rf}_to $port -path_delay max -group_path_count 1 -unconstrained]
+          if {[llength $ends] == 0} {
+            continue
+          }
+          set arrival [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+          set slew [get_property $port slew_max_$rf]
+          set source [get_full_name [lindex [get_property $clock sources] 0]]
+          lappend lines [format "ARC %s %s %s %s %.5f %.5f" $name $source $rf $load $arrival $slew]
+        }
+      }
+    }
+  }
+  if {[llength $lines] == 0} {
+    fail "no output arc measured"
+  }
+  write_text $::env(VIEW_ARCS) "[join $lines "\n"]\n"
+  puts "handoff_views: [llength $lines] output arrivals measured at [llength $loads] loads"
   exit 0
 }
 
