@@ -332,13 +332,16 @@ ci-model:
 ci-reset-x:
 	bash scripts/reset_x.sh build/xreset/ci
 
-# The flow through global placement and the chains, as make place runs it,
-# then legalized. The resizer and the setup repair of make place are left
-# out, since no check of the placed database needs them. The old database
-# is removed first, so that a failed flow leaves none.
+# The flow through global placement and the chains, then legalized. The
+# resizer and the setup repair of make place are left out, and so is the
+# timing-driven mode of global placement, whose repair calls took 16 of
+# CI's 24 minutes. No check of the placed database depends on timing, the
+# cells that the repairs add are checked in the final layout, and the flow
+# stitches the chains again after the tree. The old database is removed
+# first, so that a failed flow leaves none.
 ci-place:
 	rm -f $(CI_PLACED)
-	$(ORFS) 3_3_place_gp
+	$(ORFS) 3_3_place_gp GPL_TIMING_DRIVEN=0
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ci_legalize.tcl RUN_LOG_NAME_STEM=ci_legalize \
 	  CI_PLACED_ODB=$(CURDIR)/$(CI_PLACED)
 
