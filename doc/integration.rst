@@ -138,6 +138,12 @@ Clock, mode     slow         typical      fast
 ``clk``, shift  311.0 ps     234.5 ps     193.6 ps
 ==============  ===========  ===========  ===========
 
+Inside the block the worst slacks are +0.8 ps of setup at the slow corner
+and +4.7 ps of hold at the fast corner, met with the constraints' driving
+cell on both clock pins. These paths are not in the models. A top level
+that times the block flat, with its netlist and SPEF, must meet them again
+with its own clock drivers and derates, and has little margin to do so.
+
 5. Timing models
 ================
 
