@@ -70,8 +70,11 @@ run ended::
     SIGNOFF PASS erne_pbr: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
     signoff: 0 failed
 
-Its main figures are given in the following table. Every figure equals run
-11's.
+The layout check of ``scripts/check_floorplan.tcl`` on the base variant's
+``6_final.odb``, run in the clone after the make, passed 11 of 11 as well.
+
+The sign-off run's main figures are given in the following table. Every
+figure equals run 11's.
 
 =========================================  ==========================
 Figure                                     Run 12

@@ -28,6 +28,7 @@ Run  Stage reached               Taps       WNS (ps)  TNS (ns)   Hold    Overflo
 09   placed repair, -D 889       12         -40.2     -1.80      n/a     n/a       n/a    82,976
 10   global route, from run 08   12         -0.30     -0.0003    +15.0   0         n/a    82,590
 11   make signoff, clean clone   12         +0.8      0          +4.7    0         0      82,590
+12   make signoff, one piece     12         +0.8      0          +4.7    0         0      82,590
 ===  ==========================  =========  ========  =========  ======  ========  =====  ===========
 
 Records: ``01_first_synthesis.rst``, ``02_placement_16_taps.rst``,
@@ -35,12 +36,14 @@ Records: ``01_first_synthesis.rst``, ``02_placement_16_taps.rst``,
 ``05_tree_and_route_without_split.rst`` (runs 05 and 06),
 ``07_first_full_pass.rst``, ``08_clean_rebuild.rst`` with its views
 (``08_views.rst``), ``09_abc_delay_target.rst``,
-``10_closure_at_cause.rst`` and ``11_clean_rebuild.rst`` with its views
-(``11_views.rst``). The TNS of run 04 is the start-point total of the
+``10_closure_at_cause.rst``, ``11_clean_rebuild.rst`` with its views
+(``11_views.rst``), and ``12_clean_rebuild.rst`` with the release's views
+and run (``12_release.rst``). The TNS of run 04 is the start-point total of the
 repair's log; that of run 06 the endpoint total after the tree's repair, and
-its DRC count the router's after its first pass. The figures of runs 07, 08 and 11
+its DRC count the router's after its first pass. The figures of runs 07, 08, 11 and 12
 are those of sign-off after the ECO stage; the steps before it are in their
 records. Run 10's are those of the repair after global routing, on the
 global route's parasitics. Run 08 is ``make signoff`` from a clean clone and repeated run 07's
-figures. Cells
+figures; run 12 repeated run 11's layout with the same checksums, in one
+make. Cells
 count placed instances without fill, decap or tap.
