@@ -105,7 +105,9 @@ every sign-off run, and the figures equal ``make signoff``'s in run 12.
   (133,490 in the release run's draw).
 * CI from a clean clone of ``ca166da`` with an empty ``HOME``: ``ci: 11
   passed, 0 failed`` in 15 min 36 s, beside run 12's sign-off; the CI
-  placement took 9 min 18 s and its checks 3 min 26 s at most.
+  placement took 9 min 18 s and its checks 3 min 26 s at most. A clean
+  clone of ``094430b`` gave the same in 13 min 50 s on an otherwise idle
+  machine.
 
 5. What was not run
 ===================
