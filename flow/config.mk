@@ -119,8 +119,9 @@ export ERNE_GRT_SLEW_MARGIN   = 20
 export PRE_FINAL_REPORT_TCL   = $(ERNE_FLOW)/pre_final_report.tcl
 
 # The ECO on the routed database repairs setup and hold to these margins
-# in ps. Hold met sign-off at +3.5 ps in run 08, and the changed nets' new
-# wires move slack by a few ps.
+# in ps on every run. The routed base's slack moves by a few ps with the
+# order of objects that the tree stage leaves (runs 12 to 14), and the
+# changed nets' new wires move it by a few more.
 export ERNE_ECO_SETUP_MARGIN  = 10
 export ERNE_ECO_HOLD_MARGIN   = 5
 
