@@ -46,13 +46,19 @@ place:
 place-repair:
 	$(ORFS) place_repair_timing
 
+# The tree stage leaves the order of some objects in its database to its
+# threads: at 10 threads, three runs from one placement gave three
+# checksums with the same DEF, and the global route that follows differed
+# (runs 13 and 14). At one thread it repeated, in 8 minutes instead of 4
+# to 6, so it runs on one thread after a placement at NUM_CORES.
 cts:
-	$(ORFS) cts
+	$(ORFS) place
+	$(ORFS) NUM_CORES=1 cts
 
-route:
+route: cts
 	$(ORFS) route
 
-final:
+final: cts
 	$(ORFS) final
 
 # Through global placement and the chains, then legalized, so that the

@@ -164,12 +164,10 @@ proc erne_electrical_violators {} {
 # base of runs 11 and 12 met setup by 0.8 ps and hold by 4.7 ps, inside the
 # margins. The repair's moves read
 # the global router's pin grid, which the incremental mode loads from the
-# database (a repair without it crashed). The repairs run on one thread, as
-# the tree's do, so that they repeat.
+# database (a repair without it crashed).
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-set_thread_count 1
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 set electrical  [erne_electrical_violators]
@@ -465,7 +463,6 @@ if {[dict size $nets] > 0} {
       dict set wires_before [$net getName] [erne_wire_signature $net]
     }
   }
-  set_thread_count $::env(NUM_CORES)
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)

@@ -6,12 +6,6 @@
 # M5 and above, so the tree is sized with M5's resistance and capacitance.
 set_wire_rc -clock -layer M5
 
-# The tree and its repair leave the order of some objects in the database to
-# their threads: at 10 threads, three runs from one placement gave three
-# checksums with the same DEF, and the routes that follow differed (runs 13
-# and 14). At one thread the stage repeated, in 8 minutes instead of 4 to 6.
-set_thread_count 1
-
 # The tree builder puts macros on a macro tree of their own, which clocked
 # the SRAMs apart from the registers that drive and read them (run 04). The
 # SRAM clock pins are taken off the clock net here and joined to the
