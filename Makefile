@@ -6,6 +6,7 @@ SHELL          := /bin/bash
 .SHELLFLAGS    := -o pipefail -c
 
 FLOW_HOME      ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES      := 4
 WORK           := build/erne_pbr
 FLOW_VARIANT   := base
