@@ -180,3 +180,119 @@ for the plan and is fixed in the specification.
      - serious
      - the commit copies every field into a committed set in one cycle
      - bench run ``commit``
+
+3. Review of the envelope floor (release 1.1)
+=============================================
+
+The envelope floor of release 1.1 is made as a functional ECO on the routed
+database of release 1.0.1. Its plan was reviewed before any work, and the RTL
+patch (``eco/env_floor/rtl.patch``) was reviewed again by a reader who had no
+part in it, against the specification and the patched RTL. The findings of
+both readings are given in the following table. Entries 1 to 5 come from the
+plan's review and entries 6 to 10 from the reading of the patch. Where the
+cover is the ECO on the database or its sign-off configuration, it has not
+been run yet, as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The plan repaired on the extracted layout before the changed nets were
+       routed, so a setup miss at SS in the new clamp's cone or a hold miss at
+       FF on the new registers would first show in the final report.
+     - high
+     - fillers out, placement, route of the changed nets, extraction, repair,
+       route of the repaired nets again until clean, fill last
+     - the ECO's log (slack after each round) and sign-off timing of the ECO
+       configuration; not yet run
+   * - 2
+     - A scale with one register stage more than the floor lets a commit one
+       cycle before an output block start load a new floor with the old scale
+       for a whole block.
+     - medium
+     - the floor takes the stages and load strobes of ``ENV_SCALE``, and rides
+       with its sample from the scale stage to the saturation stage
+       (specification, section 6)
+     - bench run ``env_floor_commit``, which moves the commit through every
+       cycle from 5 before to 5 after a block start; in a scratch copy it
+       failed on ``eco/env_floor/faults/floor_one_stage_behind_scale.patch``
+       and ``floor_loaded_one_block_late.patch``
+   * - 3
+     - The patched cones are copied from the resynthesized netlist, so an
+       equivalence with that netlist alone compares them with themselves.
+     - medium
+     - the ECO configuration's design is the patched RTL, so that sign-off
+       compares the final netlist with it and runs the bench on it
+     - sign-off ``rtl``, ``equiv`` and ``gatesim`` of the ECO configuration;
+       not yet run
+   * - 4
+     - New registers hung on an existing leaf of the clock tree raise its load
+       and delay every sink on it, the launching register of the envelope
+       path among them.
+     - medium
+     - new leaf buffers on the unit gate's tree drive the new registers,
+       listed under ``except`` of ``[frozen]``, and the latency of the
+       existing sinks of the affected branches is compared with release
+       1.0.1
+     - the ECO record's latency comparison and sign-off ``clocks``; not yet
+       run
+   * - 5
+     - The live register's fan-in comes from the APB bridge, whose nearest
+       scan chain can be the ``pclk`` one, so a ``clk`` register would join a
+       chain of the other domain.
+     - low
+     - new registers join only the 15 ``clk`` chains
+     - the layout check of chains and domains and the scan shift through
+       every chain; not yet run
+   * - 6
+     - The plan's size of 48 to 60 flip-flops and about 200 cells is too
+       small: the floor needs seven 12-bit registers (84 flip-flops), since
+       it is used two stages after the scale, and a trial mapping gave about
+       340 cells.
+     - medium
+     - the specification gives 84 flip-flops and the two registers that carry
+       the floor with its sample; the ECO's goals on cells added are set from
+       the patch's own count
+     - the ECO's list of cells added and sign-off ``frozen``; not yet run
+   * - 7
+     - Joining the nearest chain and adding at most about 16 cells to a chain
+       cannot both hold: the partners of the new output-unit registers lie
+       mostly in one chain, which would gain 26 to 36 cells.
+     - medium
+     - new registers are assigned by distance with a cap of 16 a chain, and
+       the rest go to the next-nearest ``clk`` chain
+     - the ECO's chain report with the cells added to each chain, and the
+       scan shift; not yet run
+   * - 8
+     - One new leaf buffer for 60 new output-unit registers would carry about
+       2.3 times the largest leaf of the tree (4 to 26 sinks, median 18),
+       with the register-to-register hops of the floor on it.
+     - low
+     - several new leaf buffers within the tree's fanout range, at least three
+       in the output unit and one in the register file
+     - the ECO record's sinks and latency for each new leaf, sign-off
+       ``clocks`` and hold at FF; not yet run
+   * - 9
+     - The specification said that ``env_data`` with ``env_valid`` low is
+       that of release 1.0, but ``env_data`` holds the last envelope word,
+       which is now floored.
+     - low
+     - the specification says that ``env_data`` holds the last envelope
+       word, as in release 1.0, which is now the floored word
+     - not yet covered: no bench check reads ``env_data`` after a floored
+       last word
+   * - 10
+     - The output unit's unit bench never drives the floor, so in the
+       four-state run the clamp's test is unknown and takes the else branch:
+       a mutant with the clamp inverted passed in Icarus and failed in
+       Verilator.
+     - low
+     - the unit bench drives the floor and its model gains it
+     - not yet done; the block's bench runs ``env_floor_levels`` and
+       ``env_floor_commit`` cover the clamp

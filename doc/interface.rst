@@ -113,7 +113,9 @@ the cycle in which ``apb_pready`` is high and a read ends, and is 0 otherwise.
 ``apb_pslverr`` is high with ``apb_pready`` when the address is not in the
 map, or when the ``clk`` domain was in reset before the transfer's acknowledge
 was seen. An erroneous write changes nothing, and an erroneous read returns 0.
-A write to a read-only register is ignored without an error.
+A write to a read-only register is ignored without an error. Address 0x034,
+which answered with ``apb_pslverr`` in release 1.0, holds ``ENV_FLOOR`` (added
+in 1.1) and is now read and written without an error.
 
 5.2 Register map
 ----------------
@@ -142,6 +144,7 @@ Address    Name             Access  Reset           Fields
                                                     [3] COPY, [6:4] accepted pass (0 for the copy),
                                                     [15:8] corrected flags of the last pass run,
                                                     saturating at 255
+0x034      ``ENV_FLOOR``    RW      0x00000000      [11:0] envelope floor code (added in 1.1)
 0x040 +4j  ``COEFF_j``      RW      see below       [15:0] re-filter tap h[j], signed Q2.14,
                                                     j = 0 to 9
 =========  ===============  ======  ==============  ==================================================
@@ -155,6 +158,8 @@ unchanged.
 The live registers are written by APB. The committed set, which the pass
 engine and the output unit use, changes only at a write of 1 to ``COMMIT.GO``
 (specification, section 6). Reads of RW registers return the live value.
+``ENV_SCALE`` and ``ENV_FLOOR`` set the envelope word as the specification,
+section 5.3, gives.
 
 6. Requests that meet
 =====================
@@ -171,6 +176,9 @@ commit and a pass in flight                     the pass in flight and the later
                                                 loaded fields, and the next block takes the new set
 commit in the cycle of a pass 1 start           the block takes the set committed before that cycle
 commit and an output block start in one cycle   the block takes the set committed before that cycle
+commit in any cycle near an output block start  ``ENV_SCALE`` and ``ENV_FLOOR`` of one commit reach the same
+                                                first sample, and no sample has a floor and a scale from
+                                                different commits (added in 1.1)
 two commits before the next block start         the later one is used
 W1C of ``UNDERRUN`` in the cycle it is set      the bit stays set
 APB transfer while ``rst_n`` is low             ``apb_pslverr``, no effect

@@ -252,9 +252,9 @@ unit loads the committed output fields again at the start of each block.
 
 The 1,025 strobes are counted after the cycle in which the last input sample
 is accepted, so a strobe in that cycle does not count. A new step and modulus
-take effect in the cycle after the block start and a new envelope scale with
-the first sample of that block. Rates within a stream should keep the strobe
-gap at 4 cycles or more across such a change.
+take effect in the cycle after the block start, and a new envelope scale and
+envelope floor with the first sample of that block. Rates within a stream
+should keep the strobe gap at 4 cycles or more across such a change.
 
 When a block's output ends and the next block has begun to arrive but is not
 ready at the next strobe, ``STATUS.UNDERRUN`` is set and the output waits. When
@@ -277,8 +277,20 @@ Each output sample is converted by a vectoring CORDIC of 16 iterations.
 * The magnitude is ``M = x >> 2`` and the phase is
   ``phi = rshr(z, 4) mod 2^16`` (turns times 2^16).
 
-The envelope word is ``env = min(4,095, rshr(M * ENV_SCALE, 16))``. The
-reset value of ``ENV_SCALE`` maps an amplitude of 32,767 to 4,095.
+The envelope word of every sample with ``env_valid`` high is
+
+    ``env = max(ENV_FLOOR, min(4,095, rshr(M * ENV_SCALE, 16)))``
+
+where ``ENV_SCALE`` and ``ENV_FLOOR`` are the values that the output unit
+loaded for the block of the sample (section 6). The reset value of
+``ENV_SCALE`` maps an amplitude of 32,767 to 4,095. The floor (added in 1.1)
+keeps the envelope at or above the lowest supply that the envelope-tracking
+modulator can follow without distorting the power amplifier's output. At the
+reset value 0 of ``ENV_FLOOR`` the envelope word of every sample equals that of
+release 1.0. The floor changes no other output: the FCW, ``fcw_strobe``,
+the stop strobe of section 5.4 and both output latencies are those of release
+1.0. While ``env_valid`` is low, ``env_data`` keeps the last envelope word as
+in release 1.0, which is now the floored word.
 
 5.4 Frequency-control word
 --------------------------
@@ -319,15 +331,29 @@ Configuration is written into live registers over APB. A write of 1 to
 ``COMMIT.GO`` copies every live field in one cycle into the committed set. The
 pass engine loads its fields (window, thresholds, coefficients, budget, pass
 limit, forcing) from the committed set when pass 1 of a block starts. The output
-unit loads its fields (step, modulus, envelope scale) when a stream starts and
-when a block's output starts. ``PLL_CONFIG`` drives the PLL's ``cfg`` pins from
-the committed set directly. Writes after a commit never reach the committed set
-until the next commit. ``STATUS.COMMIT_PENDING`` is set by a commit and cleared
-once both the pass engine and the output unit have loaded the committed set.
+unit loads its fields (step, modulus, envelope scale, envelope floor) when a
+stream starts and when a block's output starts. ``PLL_CONFIG`` drives the PLL's
+``cfg`` pins from the committed set directly. Writes after a commit never reach
+the committed set until the next commit. ``STATUS.COMMIT_PENDING`` is set by a
+commit and cleared once both the pass engine and the output unit have loaded
+the committed set.
 
 A change therefore first applies to the first block whose pass 1 starts after
 the commit, and to output from the first block start (or stream start) after the
 commit.
+
+``ENV_FLOOR`` (added in 1.1) takes the register stages and load strobes of
+``ENV_SCALE``: its live register, the committed set at ``COMMIT.GO``, the
+output unit's load at a stream or block start, and the selection at the
+envelope scaling, which gives the first sample of a block the newly loaded
+values and every later sample of the block the values held from that first
+sample. The scale is used up in the multiplier there, while the floor is
+needed two stages later in the saturation stage, so the selected floor rides
+with its sample through two more 12-bit registers. The floor therefore adds
+84 flip-flops (seven 12-bit registers) where ``ENV_SCALE`` alone would
+suggest 60. The two fields of one commit reach the same first sample in every
+cycle alignment of the commit with the output block start, and no sample
+carries a floor and a scale from different commits.
 
 7. Resets and modes
 ===================
@@ -480,9 +506,11 @@ transport registers to ``env_data`` and to the PLL       2
 total                                                    21
 =======================================================  ======
 
-A stage added later is added on both paths. The gap n[k] of section 5.4 is known
-from the strobe of sample k + 1, at most 8 cycles after the read of sample k,
-which is before the CORDIC ends.
+A stage added later is added on both paths. The envelope floor (added in 1.1)
+is applied in the stage that saturates the envelope word, beside the
+saturation test, and adds no stage, so both latencies stay at 21 cycles. The
+gap n[k] of section 5.4 is known from the strobe of sample k + 1, at most 8
+cycles after the read of sample k, which is before the CORDIC ends.
 
 9. Floorplan, clocking and power
 ================================
