@@ -285,8 +285,11 @@ been run yet, as the table says.
      - low
      - the specification says that ``env_data`` holds the last envelope
        word, as in release 1.0, which is now the floored word
-     - not yet covered: no bench check reads ``env_data`` after a floored
-       last word
+     - a check in every bench run that compares ``env_data`` while
+       ``env_valid`` is low with the expected floored last word, and a count
+       of such held words in each floor run; a mutant that shows the
+       unfloored word while ``env_valid`` is low failed the three floor runs
+       (the bench's older check of a held ``env_data`` caught it too)
    * - 10
      - The output unit's unit bench never drives the floor, so in the
        four-state run the clamp's test is unknown and takes the else branch:
@@ -294,5 +297,7 @@ been run yet, as the table says.
        Verilator.
      - low
      - the unit bench drives the floor and its model gains it
-     - not yet done; the block's bench runs ``env_floor_levels`` and
-       ``env_floor_commit`` cover the clamp
+     - the output unit's bench with six floors and eight floor cases: the
+       inverted clamp fails in Verilator and in the four-state Icarus run;
+       a floor one stage behind the scale passes it and fails the block's
+       run ``env_floor_commit``

@@ -20,10 +20,11 @@ File                              Content
                                   that carry it with its sample, and the clamp in the saturation
                                   stage (``rtl/``, 84 flip-flops)
 ``bench.patch``                   the model and case generator with the floor, five generated
-                                  cases, three bench runs (``env_floor_levels``,
-                                  ``env_floor_commit``, ``env_floor_register``), the bench's
-                                  register map, the APB unit benches, and the runs in
-                                  ``design.json``
+                                  cases with their magnitudes, three bench runs
+                                  (``env_floor_levels``, ``env_floor_commit``,
+                                  ``env_floor_register``), a check of the held ``env_data`` in
+                                  every run, the bench's register map, the output unit's and APB
+                                  unit benches, and the runs in ``design.json``
 ``faults/*.patch``                bad inputs for the bench, each applying after ``rtl.patch``, with
                                   the runs that must fail named in its header
 ================================  ==================================================================
