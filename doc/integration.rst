@@ -13,11 +13,10 @@ Erne-PBR integration datasheet
 ``erne_pbr`` is a hard block of one transmit chain. It is routed on M1 to M7,
 carries its own power mesh on M8 and M9, and holds 24 SRAMs of 256 x 32 and
 the phase-modulation PLL ``pm_pll``. The transceiver places two copies, one
-for each transmit chain. Every figure below comes from run 12 (the ECO
-layout of ``make signoff``, ``runs/12_clean_rebuild.rst``, which rebuilt run
-11's layout with the same checksums) and its hand-off views
-(``runs/12_release.rst``), the layout of release 1.0, and is replaced when a
-later run is handed off.
+for each transmit chain. Every figure below comes from run 15 (the ECO
+layout of ``make signoff``, ``runs/15_clean_rebuild.rst``) and its hand-off
+views, the layout of release 1.0.1, and is replaced when a later run is
+handed off.
 
 The main figures are given in the following table.
 
@@ -31,7 +30,7 @@ supplies                         ``VDD``, ``VSS`` (digital), ``VDDA``,
                                  ``VSSA`` (PLL)
 main clock                       ``clk``, 889 ps (1.125 GHz)
 APB clock                        ``pclk``, 10 ns, asynchronous to ``clk``
-cells, cell area                 82,590 placed, 11,215 um\ :sup:`2`
+cells, cell area                 82,591 placed, 11,216 um\ :sup:`2`
 ===============================  ==========================================
 
 2. Outline and orientation
@@ -70,7 +69,7 @@ also mirrors the ``VDD`` and ``VSS`` straps and the bump plan of section 6.
 =======
 
 The signal pins are given by side in the following table. Positions are
-those of run 12 in R0, as pin centres in um. Budgets hold in mode ``func``
+those of run 15 in R0, as pin centres in um. Budgets hold in mode ``func``
 and count from the mean clock arrival at the block's registers (section 4).
 Every input is specified as driven by ``BUFx4_ASAP7_75t_R`` and every output
 into 5 fF.
@@ -125,7 +124,7 @@ holds both at 1. Each reset may be asserted alone. The block's own behaviour
 under each reset is given in the specification, section 7.
 
 Every budget counts from the mean clock arrival at the block's registers,
-which the following table gives (run 12, propagated clocks with the block's
+which the following table gives (run 15, propagated clocks with the block's
 5% OCV). With the edge at the block's clock pin at time 0, an arrival of L
 and a period of T, an input with a budget of B ps may settle as late as
 L + B and must not change before L. An output with a budget of B ps is valid
@@ -134,16 +133,17 @@ by T + L - B, and changes no earlier than L after the edge that launches it.
 ==============  ===========  ===========  ===========
 Clock, mode     slow         typical      fast
 ==============  ===========  ===========  ===========
-``clk``, func   303.3 ps     227.1 ps     186.2 ps
-``pclk``, func  68.3 ps      50.4 ps      40.8 ps
-``clk``, shift  311.0 ps     234.5 ps     193.6 ps
+``clk``, func   302.2 ps     226.1 ps     185.3 ps
+``pclk``, func  68.6 ps      50.6 ps      41.0 ps
+``clk``, shift  311.7 ps     235.4 ps     194.6 ps
 ==============  ===========  ===========  ===========
 
-Inside the block the worst slacks are +0.8 ps of setup at the slow corner
-and +4.7 ps of hold at the fast corner, met with the constraints' driving
-cell on both clock pins. These paths are not in the models. A top level
-that times the block flat, with its netlist and SPEF, must meet them again
-with its own clock drivers and derates, and has little margin to do so.
+Inside the block the worst slacks are +7.3 ps of setup at the slow corner
+and +8.0 ps of hold at the fast corner, met with the constraints' driving
+cell on both clock pins, after the ECO's repair to margins of 10 and 5 ps on
+its own parasitics. These paths are not in the models. A top level that
+times the block flat, with its netlist and SPEF, must meet them again with
+its own clock drivers and derates, and has little margin to do so.
 
 5. Timing models
 ================
@@ -172,8 +172,8 @@ top level must time the models with propagated clocks, where OpenSTA leaves
 the clock-tree-path arcs out. No port carries a driving cell in the model's
 constraints, because ``write_timing_model`` would count a driver on the clock
 ports into every arc. The inputs are given instead the slew that
-``BUFx4_ASAP7_75t_R`` gives at the block's inputs: 38.7 ps at slow, 25.8 ps
-at typical and 18.6 ps at fast (run 12).
+``BUFx4_ASAP7_75t_R`` gives at the block's inputs: 38.5 ps at slow, 25.6 ps
+at typical and 18.5 ps at fast (run 15).
 
 The models are written in mode ``func`` only. ``scan_in`` has the setup and
 hold of the scan flops' serial inputs at the functional clock, which the
@@ -188,19 +188,19 @@ The setup and hold checks at the inputs are not derated by OpenSTA, so the
 top level must keep the margin of the following table at every clocked input
 of the block, on top of its own uncertainty. The measured figure is the
 largest loss of slack that the block's own derates (5% on cells and nets,
-10% on the SRAMs) cause at any input in the flat analysis of run 12.
+10% on the SRAMs) cause at any input in the flat analysis of run 15.
 
 =========  =====================  =====================  ==========
 Corner     Setup, measured        Hold, measured         Margin
 =========  =====================  =====================  ==========
-slow       28.4 ps                25.3 ps                30 ps
-typical    18.9 ps                19.3 ps                25 ps
-fast       17.0 ps                15.2 ps                20 ps
+slow       26.2 ps                25.4 ps                30 ps
+typical    18.9 ps                19.4 ps                25 ps
+fast       14.9 ps                15.3 ps                20 ps
 =========  =====================  =====================  ==========
 
 The clock-to-output arcs hold the latest arrival of each output, as
 ``write_timing_model`` writes them, so a hold check at a receiver of the
-block's outputs must not use them. Run 12's flat analysis has outputs that
+block's outputs must not use them. Run 15's flat analysis has outputs that
 change up to 167 ps (slow), 120 ps (typical) and 93 ps (fast) earlier than
 the models give, on ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``. For
 hold the top level takes the output budget's minimum instead: no output
@@ -231,11 +231,11 @@ corner and constraints, and compares the slacks and the output slews. The
 models must agree with flat timing within 5 ps at every input check and every
 latest output, with and without the derates of the top level; the slew at
 each output port that has an arc must agree within 5% or 2 ps; and the
-block's OCV at the inputs must stay within the margins above. On run 12's
+block's OCV at the inputs must stay within the margins above. On run 15's
 layout the input checks agree to 0.01 ps, the latest outputs to 0.34 ps
 (0.35 ps with the derates) and the output slews to 0.55 ps; the QA passed
 its 79 checks. With the models as ``write_timing_model`` writes them (run
-11's views of the same layout), it failed 4: the output slews at every corner (``env_data[0]`` 114.5 ps flat
+11's views of its own layout), it failed 4: the output slews at every corner (``env_data[0]`` 114.5 ps flat
 against 64.0 ps at fast) and ``env_data[2]``'s latest output with the
 derates at fast (5.2 ps).
 
@@ -283,15 +283,15 @@ or any top-level strap.
 
 The specification limits the static drop to 2% on each of the four nets, and
 the drops of the block, the top level's bumps and the package add. The
-block's own share, measured by sign-off on run 12 with ideal sources at the
+block's own share, measured by sign-off on run 15 with ideal sources at the
 bump points above, 2 mA for each accessed SRAM and 4 mA for the PLL, is given
 in the following table with what it leaves to the rest.
 
 ======  ==================  ==================================
-Net     Block, run 12       Left to bumps, package and top grid
+Net     Block, run 15       Left to bumps, package and top grid
 ======  ==================  ==================================
 VDD     1.55%, 10.8 mV      0.45%, 3.2 mV
-VSS     1.65%, 11.6 mV      0.35%, 2.4 mV
+VSS     1.66%, 11.6 mV      0.34%, 2.4 mV
 VDDA    0.13%               1.87%
 VSSA    0.04%               1.96%
 ======  ==================  ==================================

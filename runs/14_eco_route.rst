@@ -3,9 +3,9 @@
    14_eco_route.rst  Run 14, ECO route trials and tree-stage repeats
    ------------------------------------------------------------------------
 
-=============================================
+===============================================
 Run 14: ECO route trials and tree-stage repeats
-=============================================
+===============================================
 
 Run 14 took run 12's routed base (a copy of its ``base`` results, commit
 ``7910dd3``'s flow) and ran the ECO stage of commit ``2b40769`` on it at 10
