@@ -66,7 +66,7 @@ at 10 threads held only for that machine and those two runs.
 ====================
 
 The tree stage was run again on the machine of runs 11 and 12 from run 12's
-``3_place.odb`` at 10 threads (run 14, section 4): it gave ``736bb68f7294``,
+``3_place.odb`` at 10 threads (run 14, section 5): it gave ``736bb68f7294``,
 run 13's checksum, with a log equal to run 12's in every figure. The
 difference between the runs therefore comes from the order of objects in
 the database, which the tree stage does not fix, and not from the host.

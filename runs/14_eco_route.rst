@@ -84,7 +84,19 @@ minute. Sign-off's ``routing`` took 593 s and ``drc`` 651 s::
 Timing, power and the rest of sign-off were not run on this layout; run 15
 runs them from a clean clone.
 
-4. Tree stage, run again
+4. An ECO on every run
+======================
+
+The ECO now repairs the last endpoints to its margins of 10 ps of setup and
+5 ps of hold on every run, in place of repairing only a base that misses.
+The other way, a setup margin in the base's repairs after the tree and the
+global route, was not run: it would rebuild the base, and it would spend
+cells, SLVT and power over every near-critical path of the block to cover a
+drift of a few ps, where the ECO changed 11 cells of 82,590 on run 12's base
+and on run 13's. With the ECO acting on every run, every ``make signoff``
+exercises its route, so sign-off judges that route each time.
+
+5. Tree stage, run again
 ========================
 
 The tree stage (``do-4_1_cts``) was run from a copy of run 12's
