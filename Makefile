@@ -97,15 +97,23 @@ signoff: eco
 
 OWN_STEPS := own-layout own-pll-slow own-pll-fast own-scan own-reset
 
+# The own checks read release 1.0.1's final layout unless the envelope
+# floor's targets name the ECO's (env-floor-signoff).
+OWN_ODB         = $(FINAL_ODB)
+OWN_RESULTS     = $(ECO_RESULTS)
+OWN_SCAN_REPORT = $(REPORTS)/scan_chains_cts.rpt
+OWN_RTL_ROOT    = .
+OWN_TAG         = final
+
 own-layout:
-	test -f $(FINAL_ODB)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
-	  SCAN_EXPECTED=1 PLACED_ODB=$(CURDIR)/$(FINAL_ODB)
+	test -f $(OWN_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_$(OWN_TAG) \
+	  SCAN_EXPECTED=1 PLACED_ODB=$(CURDIR)/$(OWN_ODB)
 
 own-pll-slow own-pll-fast: own-pll-%:
-	test -f $(FINAL_ODB)
+	test -f $(OWN_ODB)
 	mkdir -p $(OWN_REPORTS)
-	PLL_ODB=$(FINAL_ODB) PLL_SPEF=$(ECO_RESULTS)/6_final.spef PLL_SDC=constraints/erne_pbr_func.sdc PLL_CORNER=$* \
+	PLL_ODB=$(OWN_ODB) PLL_SPEF=$(OWN_RESULTS)/6_final.spef PLL_SDC=constraints/erne_pbr_func.sdc PLL_CORNER=$* \
 	  PLL_LIBS="$$($(ORFS) -s print-$(if $(filter slow,$*),SLOW,FAST)_LIB_FILES | sed 's/^[A-Z_]*: //')" \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/pll_pin_report.tcl 2>&1 \
 	  | tee $(OWN_REPORTS)/pll_pins_$*.rpt
@@ -120,18 +128,138 @@ check-flow: ci-flow
 
 # Shift through every chain of the final netlist
 own-scan:
-	test -f $(FINAL_ODB)
+	test -f $(OWN_ODB)
 	mkdir -p $(OWN_REPORTS)
-	python3 scripts/scan_shift.py $(FINAL_ODB) --report $(REPORTS)/scan_chains_cts.rpt --work build/scan_shift/final 2>&1 \
+	python3 scripts/scan_shift.py $(OWN_ODB) --report $(OWN_SCAN_REPORT) --work build/scan_shift/$(OWN_TAG) 2>&1 \
 	  | tee $(OWN_REPORTS)/scan_shift.rpt
 
 # Four-state run: no output unknown after reset, on the RTL and on the
 # final netlist (idle after reset there, since a stream takes 9 minutes)
 own-reset:
-	test -f $(FINAL_ODB)
+	test -f $(OWN_ODB)
 	mkdir -p $(OWN_REPORTS)
-	{ bash scripts/reset_x.sh build/xreset/rtl && \
-	  bash scripts/reset_x.sh --gate $(FINAL_ODB) build/xreset/final; } 2>&1 | tee $(OWN_REPORTS)/reset_x.rpt
+	{ bash $(OWN_RTL_ROOT)/scripts/reset_x.sh build/xreset/rtl_$(OWN_TAG) && \
+	  bash $(OWN_RTL_ROOT)/scripts/reset_x.sh --gate $(OWN_ODB) build/xreset/$(OWN_TAG); } 2>&1 | tee $(OWN_REPORTS)/reset_x.rpt
+
+# ------------------------------------------------------------------------
+# Release 1.1: the envelope floor as a functional ECO
+# ------------------------------------------------------------------------
+
+# The patched copy: the checkout's sources with eco/env_floor's RTL and
+# bench patches applied. It is built in a scratch folder and synchronised
+# by content, so that files the patches leave alone keep their dates and
+# the copy's synthesis runs again only when its sources change.
+FLOOR          := build/env_floor
+FLOOR_SRC      := $(FLOOR)/src
+FLOOR_WORK     := $(FLOOR)/work
+FLOOR_SYNTH    := $(FLOOR_WORK)/results/asap7/erne_pbr/base/1_2_yosys.v
+FLOOR_DESIGN   := $(FLOOR)/design.json
+FLOOR_COPY     := design.json rtl tb tests model flow constraints views doc scripts
+FLOOR_ORFS      = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(FLOOR_SRC)/flow/config.mk WORK_HOME=$(FLOOR_WORK) FLOW_VARIANT=base \
+                  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: env-floor-src env-floor-synth
+
+env-floor-src:
+	rm -rf $(FLOOR)/scratch
+	mkdir -p $(FLOOR)/scratch $(FLOOR_SRC)
+	cp -r $(FLOOR_COPY) $(FLOOR)/scratch/
+	patch -p1 -s -d $(FLOOR)/scratch < eco/env_floor/rtl.patch
+	patch -p1 -s -d $(FLOOR)/scratch < eco/env_floor/bench.patch
+	rsync -rc --delete $(FLOOR)/scratch/ $(FLOOR_SRC)/
+	rm -rf $(FLOOR)/scratch
+	python3 scripts/env_floor_design.py $(FLOOR_SRC)/design.json $(FLOOR_SRC) $(FLOOR_DESIGN)
+
+# The patched copy synthesised with release 1.0's settings: the source of
+# the new logic of the database ECO, and files.synth of its sign-off
+env-floor-synth: env-floor-src
+	$(FLOOR_ORFS) synth
+	test -s $(FLOOR_SYNTH)
+
+# The patch of the database: the changed points, new registers and the
+# cones to copy, from release 1.0's netlist and the copy's, and the nets
+# of the start database that the cones can reuse
+FLOOR_PLAN     := $(FLOOR)/plan
+FLOOR_LIBDIR    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLOOR_PATCHED  := $(WORK)/results/asap7/erne_pbr/env_floor_patch
+FLOOR_RESULTS  := $(WORK)/results/asap7/erne_pbr/env_floor
+FLOOR_REPORTS  := $(WORK)/reports/asap7/erne_pbr/env_floor
+FLOOR_ODB      := $(FLOOR_RESULTS)/6_final.odb
+FLOOR_START    := $(FINAL_ODB)
+
+.PHONY: env-floor-plan env-floor-patch env-floor env-floor-signoff env-floor-checks env-floor-frozen env-floor-fault-cone
+
+env-floor-plan: env-floor-synth
+	test -f $(RESULTS)/1_2_yosys.v || $(ORFS) synth
+	test -f $(FLOOR_START) || $(MAKE) --no-print-directory eco
+	NAMES_ODB=$(FLOOR_START) NAMES_OUT=$(FLOOR)/start_nets.txt \
+	  openroad -no_init -no_splash -exit scripts/db_net_names.tcl
+	python3 scripts/env_floor_plan.py --old $(RESULTS)/1_2_yosys.v --new $(FLOOR_SYNTH) --libdir $(FLOOR_LIBDIR) \
+	  --db-nets $(FLOOR)/start_nets.txt --plan $(FLOOR_PLAN).json --tcl $(FLOOR_PLAN).tcl | tee $(FLOOR_PLAN).log
+
+# Release 1.0.1's routed database, made by its own flow when it is missing,
+# then the patch, placement, chains, leaf buffers and the route of the
+# changed nets, and ORFS's final report, which extracts the patched layout
+env-floor-patch: env-floor-plan
+	md5sum $(FLOOR_START) | tee $(FLOOR)/start.md5
+	$(ORFS) FLOW_VARIANT=env_floor_patch run RUN_SCRIPT=$(CURDIR)/flow/env_floor_eco.tcl \
+	  RUN_LOG_NAME_STEM=env_floor_patch ERNE_FLOOR_START=$(CURDIR)/$(FLOOR_START) \
+	  ERNE_FLOOR_PLAN=$(CURDIR)/$(FLOOR_PLAN).tcl ERNE_FLOOR_RESULTS=$(CURDIR)/$(FLOOR_PATCHED) \
+	  ERNE_FLOOR_SCAN_REPORT=$(CURDIR)/$(FLOOR)/scan_chains_env_floor.rpt \
+	  ERNE_FLOOR_LEAF_FANOUT=16 ERNE_FLOOR_CHAIN_CAP=16 $(if $(FLOOR_STOP),ERNE_FLOOR_STOP=$(FLOOR_STOP))
+	$(if $(FLOOR_STOP),,$(ORFS) FLOW_VARIANT=env_floor_patch do-6_report)
+
+# The repair round of release 1.0.1 (flow/eco.tcl) on the extracted
+# patched layout, then ORFS's final report and GDS of the variant env_floor
+env-floor: env-floor-patch
+	$(ORFS) FLOW_VARIANT=env_floor_patch run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ERNE_ECO_RESULTS=$(CURDIR)/$(FLOOR_RESULTS)
+	$(ORFS) FLOW_VARIANT=env_floor do-6_report do-gds
+
+# The [frozen] exceptions of the ECO's sign-off, from the patch's report
+env-floor-frozen:
+	python3 scripts/env_floor_frozen.py $(WORK)/reports/asap7/erne_pbr/env_floor_patch/env_floor_patch.rpt \
+	  signoff/erne_pbr_env_floor.frozen.toml
+
+# The own checks of release 1.0 on the ECO's layout, then every group of
+# the sign-off command with the ECO's configuration. As in make signoff, a
+# failing check does not stop the others, and the make fails at the end.
+FLOOR_SIGNOFF  := signoff/erne_pbr_env_floor.toml
+FLOOR_OWN      := OWN_ODB=$(FLOOR_ODB) OWN_RESULTS=$(FLOOR_RESULTS) OWN_REPORTS=$(FLOOR_REPORTS)/own \
+                  OWN_SCAN_REPORT=$(FLOOR)/scan_chains_env_floor.rpt OWN_RTL_ROOT=$(FLOOR_SRC) OWN_TAG=env_floor
+
+env-floor-signoff: env-floor
+	$(MAKE) --no-print-directory env-floor-checks
+
+env-floor-checks:
+	@failed=0; \
+	for step in $(OWN_STEPS); do \
+	  echo "env-floor-checks: $$step"; \
+	  $(MAKE) --no-print-directory $$step $(FLOOR_OWN) || { failed=$$((failed + 1)); echo "env-floor-checks: $$step FAILED"; }; \
+	done; \
+	signoff run $(FLOOR_SIGNOFF) -D work=$(WORK) || failed=$$((failed + 1)); \
+	echo "env-floor-checks: $$failed failed"; \
+	test $$failed -eq 0
+
+# A fault of the ECO's sign-off: the patch with the cone of one changed
+# register left out, placed and written where the final layout goes, for
+# the equivalence check. It reads only built files, so that it runs in
+# the sign-off's copy of the project without building anything else.
+FLOOR_FAULT_REGISTER := u_output_unit.envelope[3]
+
+env-floor-fault-cone:
+	python3 scripts/env_floor_plan.py --old $(RESULTS)/1_2_yosys.v --new $(FLOOR_SYNTH) --libdir $(FLOOR_LIBDIR) \
+	  --db-nets $(FLOOR)/start_nets.txt --plan $(FLOOR)/fault_plan.json --tcl $(FLOOR)/fault_plan.tcl \
+	  --skip '$(FLOOR_FAULT_REGISTER)'
+	$(ORFS) FLOW_VARIANT=env_floor_fault run RUN_SCRIPT=$(CURDIR)/flow/env_floor_eco.tcl \
+	  RUN_LOG_NAME_STEM=env_floor_fault ERNE_FLOOR_START=$(CURDIR)/$(FLOOR_START) \
+	  ERNE_FLOOR_PLAN=$(CURDIR)/$(FLOOR)/fault_plan.tcl \
+	  ERNE_FLOOR_RESULTS=$(CURDIR)/$(WORK)/results/asap7/erne_pbr/env_floor_fault \
+	  ERNE_FLOOR_SCAN_REPORT=$(CURDIR)/$(FLOOR)/scan_chains_fault.rpt \
+	  ERNE_FLOOR_LEAF_FANOUT=16 ERNE_FLOOR_CHAIN_CAP=16 ERNE_FLOOR_STOP=placed
+	mkdir -p $(FLOOR_RESULTS)
+	cp $(WORK)/results/asap7/erne_pbr/env_floor_fault/env_floor_placed.odb $(FLOOR_ODB)
 
 # ------------------------------------------------------------------------
 # Hand-off views
@@ -238,7 +366,7 @@ power-sources:
 # ------------------------------------------------------------------------
 
 CI_STEPS      := ci-signoff ci-units ci-taps ci-pll-views ci-model ci-reset-x ci-place ci-check-flow ci-early \
-                 ci-floorplan ci-scan
+                 ci-floorplan ci-scan ci-floor
 CI_AFTER_FLOW := ci-check-flow ci-early ci-floorplan ci-scan
 CI_LOGS       := build/ci
 CI_PLACED     := $(RESULTS)/3_ci_legalized.odb
@@ -247,17 +375,18 @@ CI_PLACED     := $(RESULTS)/3_ci_legalized.odb
 # run alone, and CI's legalized global placement within make ci.
 CHECK_ODB     := $(PLACED)
 
-# Threads: NUM_CORES for the flow, 5 for the sign-off run beside it and at
-# most 3 for the short steps, then 3 for each check of the placed database,
-# so that CI stays within 12.
+# Threads: NUM_CORES for the flow, 5 for the sign-off run beside it, at
+# most 3 for the short steps and 2 for the envelope floor's bench, then 3
+# for each check of the placed database, so that CI stays within 14.
 CI_SIGNOFF_CORES := 5
 CI_CHECK_CORES   := 3
+CI_FLOOR_CORES   := 2
 
-.PHONY: ci-place
+.PHONY: ci-place ci-floor
 
-# Three lanes run side by side: the sign-off run, the short steps one after
-# another, and the flow followed by the checks of its database, which run
-# together. Each step writes build/ci/STEP.log and STEP.status, a failed
+# Four lanes run side by side: the sign-off run, the short steps one after
+# another, the envelope floor's patched copy with its lock, design and bench,
+# and the flow followed by the checks of its database, which run together. Each step writes build/ci/STEP.log and STEP.status, a failed
 # step's log is printed at the end, and the last line counts the steps.
 ci:
 	@rm -rf $(CI_LOGS)
@@ -322,6 +451,11 @@ $(CI_LOGS)/%.status:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(CI_SIGNOFF_CORES)
 
+# The envelope floor's configuration on the patched copy (release 1.1)
+ci-floor:
+	$(MAKE) --no-print-directory env-floor-src
+	signoff run $(FLOOR_SIGNOFF) --only lock,design,bench --out build/signoff-ci-floor -j $(CI_FLOOR_CORES)
+
 # Lint and unit benches of the CORDIC, envelope unit, output unit, APB bridge
 # and register file
 ci-units:
@@ -377,7 +511,7 @@ ci-floorplan:
 # ------------------------------------------------------------------------
 
 clean:
-	rm -rf $(WORK) build/signoff-ci build/signoff-early
+	rm -rf $(WORK) build/signoff-ci build/signoff-early build/signoff-ci-floor $(FLOOR)
 
 # ------------------------------------------------------------------------
 # Pictures and excerpts

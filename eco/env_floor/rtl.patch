@@ -1,15 +1,19 @@
 diff --git a/rtl/erne_pbr_pkg.sv b/rtl/erne_pbr_pkg.sv
-index 010aa28..a03c8df 100644
+index 010aa28..5fd58ce 100644
 --- a/rtl/erne_pbr_pkg.sv
 +++ b/rtl/erne_pbr_pkg.sv
-@@ -28,6 +28,7 @@ package erne_pbr_pkg;
+@@ -24,7 +24,11 @@ package erne_pbr_pkg;
+   } pass_config_t;
+ 
+   // Committed output fields
++  // The floor, added in 1.1, is the first member and so takes the new top
++  // bits: the fields of 1.0 keep their bit positions, and their registers
++  // their names.
+   typedef struct packed {
++    logic [11:0]                  env_floor;
      logic [15:0]                  out_step;
      logic [15:0]                  out_modulus;
      logic [15:0]                  env_scale;
-+    logic [11:0]                  env_floor;
-   } output_config_t;
- 
-   // ----------------------------------------------------------------------
 diff --git a/rtl/output_unit.sv b/rtl/output_unit.sv
 index 731d4e6..a9d2e62 100644
 --- a/rtl/output_unit.sv

@@ -1,0 +1,204 @@
+# ------------------------------------------------------------------------
+# erne_pbr_env_floor.toml  Sign-off configuration of release 1.1, the envelope floor ECO
+# ------------------------------------------------------------------------
+
+# The design is the patched copy that 'make env-floor-src' writes
+# (eco/env_floor's RTL and bench patches applied to the checkout), so the
+# final netlist is compared with the patched RTL and the bench runs on it.
+# files.synth is the copy synthesised with release 1.0's settings, the
+# source of the new logic. The final layout is the variant env_floor of the
+# flow's work folder; the start of the ECO is release 1.0.1's final layout.
+include = ["signoff/erne_pbr_env_floor.limits.toml", "signoff/erne_pbr_env_floor.frozen.toml"]
+design  = "build/env_floor/design.json"
+
+[vars]
+work    = "build/erne_pbr"
+variant = "env_floor"
+
+[files]
+synth   = "build/env_floor/work/results/asap7/erne_pbr/base/1_2_yosys.v"
+odb     = "$work/results/asap7/erne_pbr/$variant/6_final.odb"
+gds     = "$work/results/asap7/erne_pbr/$variant/6_final.gds"
+
+# ------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------
+
+[[macro]]
+name    = "fakeram7_256x32"
+model   = ["build/env_floor/src/tb/erne_pbr_bench_pkg.sv", "build/env_floor/src/tb/fakeram7_256x32_model.sv"]
+
+[[macro]]
+name    = "pm_pll"
+lef     = "views/pm_pll.lef"
+lib     = { slow = "views/pm_pll_ss.lib", typical = "views/pm_pll_tt.lib", fast = "views/pm_pll_ff.lib" }
+model   = ["build/env_floor/src/tb/erne_pbr_bench_pkg.sv", "views/pm_pll_model.sv"]
+
+# ------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------
+
+[[mode]]
+name    = "func"
+sdc     = ["constraints/erne_pbr_func.sdc"]
+
+[[mode]]
+name    = "shift"
+sdc     = ["constraints/erne_pbr_shift.sdc"]
+
+# ------------------------------------------------------------------------
+# Analog pins, scan and crossings
+# ------------------------------------------------------------------------
+
+[[timing.analog_port]]
+name    = ["pll_ref", "pll_rf"]
+reason  = "reference input and RF output of the PLL, wired straight to the macro"
+
+[[inserted]]
+hold    = { scan_en = 0, test_mode = 0 }
+ports   = ["scan_in*", "scan_out*"]
+stage   = "layout"
+reason  = "scan flops and chains are added after placement; scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ------------------------------------------------------------------------
+
+[[allow]]
+what    = "constant_output"
+names   = ["apb_prdata[16]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]",
+           "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]",
+           "apb_prdata[29]", "apb_prdata[31]"]
+reason  = "no register has these bits, and ID (0x50425231) is 0 in them; unused bits read 0 (interface 5.2)"
+
+[[allow]]
+what    = "unread_input"
+names   = ["apb_paddr[0]", "apb_paddr[1]"]
+reason  = "byte addresses of 32-bit registers; apb_paddr[1:0] is ignored (interface 5.1)"
+
+[[allow]]
+what    = "unread_input"
+names   = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+           "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+           "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+           "apb_pwdata[31]"]
+reason  = "every writable field lies in bits 15:0 (interface 5.2)"
+
+[[allow]]
+what    = "unread_input"
+names   = ["apb_penable"]
+reason  = "the bridge takes a transfer from its setup phase (apb_psel) and holds apb_pready low for at least three cycles, so the access phase needs no decode of apb_penable"
+
+# ------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------
+
+[[crossing]]
+scheme  = "reset"
+from    = ["rst_n"]
+to      = ["u_clk_reset_sync.stage1"]
+modes   = ["func"]
+reason  = "rst_n is sampled by a three-stage synchronizer in assertion and release, so that fe_ready changes only on clk"
+
+[[crossing]]
+scheme  = "reset"
+from    = ["presetn"]
+to      = ["u_pclk_reset_sync.stage1", "u_pclk_reset_sync.stage2"]
+modes   = ["func"]
+reason  = "presetn asserts the pclk reset asynchronously and is released through two stages"
+
+[[crossing]]
+scheme  = "synchroniser"
+from    = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
+reason  = "four-phase request and acknowledge of the APB bridge, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme  = "synchroniser"
+from    = ["u_apb_bridge.clk_reset_flag", "u_apb_bridge.pclk_reset_flag"]
+reason  = "level that one domain is in reset, through a two-stage sync_cell, so that the other side refuses or ends a transfer"
+
+[[crossing]]
+scheme  = "synchroniser"
+from    = ["u_pll.lock"]
+reason  = "asynchronous lock flag of the PLL, through a two-stage sync_cell into clk"
+
+[[crossing]]
+scheme  = "qualified"
+from    = ["u_apb_bridge.reg_address", "u_apb_bridge.reg_write", "u_apb_bridge.reg_write_data"]
+reason  = "held in pclk registers from before the request until the acknowledge returns; clk takes them only after the synchronized request"
+
+[[crossing]]
+scheme  = "qualified"
+from    = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+reason  = "loaded in clk one cycle before the acknowledge and held until the next request; pclk takes them after the synchronized acknowledge"
+
+# ------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------
+
+[power]
+mode    = "func"
+
+# Each SRAM counts as accessed, at 2 mA, and the PLL at 4 mA, both at 0.7 V.
+macro_mw.fakeram7_256x32 = 1.4
+macro_mw.pm_pll          = 2.8
+
+# Generated by 'make power-sources' (flow/power_sources.tcl); do not edit.
+# Bumps of 16 um at a 40 um pitch, 7 columns by 4 rows, VDD and VSS in a
+# checkerboard with VDD on the northern corners, none over the PLL (14 VDD,
+# 13 VSS); one 12 um bump over the PLL for each of VDDA and VSSA.
+sources.VDD  = [["M9", 50.124, 20.780], ["M9", 50.124, 24.780], ["M9", 50.124, 28.780], ["M9", 55.524, 20.780], ["M9", 55.524, 24.780], ["M9", 55.524, 28.780], ["M9", 60.924, 20.780], ["M9", 60.924, 24.780], ["M9", 60.924, 28.780], ["M9", 131.124, 20.780], ["M9", 131.124, 24.780], ["M9", 131.124, 28.780], ["M9", 136.524, 20.780], ["M9", 136.524, 24.780], ["M9", 136.524, 28.780], ["M9", 141.924, 20.780], ["M9", 141.924, 24.780], ["M9", 141.924, 28.780], ["M9", 212.124, 20.780], ["M9", 212.124, 24.780], ["M9", 212.124, 28.780], ["M9", 217.524, 20.780], ["M9", 217.524, 24.780], ["M9", 217.524, 28.780], ["M9", 12.324, 60.780], ["M9", 12.324, 64.780], ["M9", 12.324, 68.780], ["M9", 17.724, 60.780], ["M9", 17.724, 64.780], ["M9", 17.724, 68.780], ["M9", 93.324, 60.780], ["M9", 93.324, 64.780], ["M9", 93.324, 68.780], ["M9", 98.724, 60.780], ["M9", 98.724, 64.780], ["M9", 98.724, 68.780], ["M9", 168.924, 60.780], ["M9", 168.924, 64.780], ["M9", 168.924, 68.780], ["M9", 174.324, 60.780], ["M9", 174.324, 64.780], ["M9", 174.324, 68.780], ["M9", 179.724, 60.780], ["M9", 179.724, 64.780], ["M9", 179.724, 68.780], ["M9", 249.924, 60.780], ["M9", 249.924, 64.780], ["M9", 249.924, 68.780], ["M9", 255.324, 60.780], ["M9", 255.324, 64.780], ["M9", 255.324, 68.780], ["M9", 260.724, 60.780], ["M9", 260.724, 64.780], ["M9", 260.724, 68.780], ["M9", 50.124, 100.780], ["M9", 50.124, 104.780], ["M9", 50.124, 108.780], ["M9", 55.524, 100.780], ["M9", 55.524, 104.780], ["M9", 55.524, 108.780], ["M9", 60.924, 100.780], ["M9", 60.924, 104.780], ["M9", 60.924, 108.780], ["M9", 131.124, 100.780], ["M9", 131.124, 104.780], ["M9", 131.124, 108.780], ["M9", 136.524, 100.780], ["M9", 136.524, 104.780], ["M9", 136.524, 108.780], ["M9", 141.924, 100.780], ["M9", 141.924, 104.780], ["M9", 141.924, 108.780], ["M9", 212.124, 100.780], ["M9", 212.124, 104.780], ["M9", 212.124, 108.780], ["M9", 217.524, 100.780], ["M9", 217.524, 104.780], ["M9", 217.524, 108.780], ["M9", 12.324, 140.780], ["M9", 12.324, 144.780], ["M9", 12.324, 148.780], ["M9", 17.724, 140.780], ["M9", 17.724, 144.780], ["M9", 17.724, 148.780], ["M9", 93.324, 140.780], ["M9", 93.324, 144.780], ["M9", 93.324, 148.780], ["M9", 98.724, 140.780], ["M9", 98.724, 144.780], ["M9", 98.724, 148.780], ["M9", 168.924, 140.780], ["M9", 168.924, 144.780], ["M9", 168.924, 148.780], ["M9", 174.324, 140.780], ["M9", 174.324, 144.780], ["M9", 174.324, 148.780], ["M9", 179.724, 140.780], ["M9", 179.724, 144.780], ["M9", 179.724, 148.780], ["M9", 249.924, 140.780], ["M9", 249.924, 144.780], ["M9", 249.924, 148.780], ["M9", 255.324, 140.780], ["M9", 255.324, 144.780], ["M9", 255.324, 148.780], ["M9", 260.724, 140.780], ["M9", 260.724, 144.780], ["M9", 260.724, 148.780]]
+sources.VSS  = [["M9", 90.724, 20.780], ["M9", 90.724, 24.780], ["M9", 90.724, 28.780], ["M9", 96.124, 20.780], ["M9", 96.124, 24.780], ["M9", 96.124, 28.780], ["M9", 101.524, 20.780], ["M9", 101.524, 24.780], ["M9", 101.524, 28.780], ["M9", 171.724, 20.780], ["M9", 171.724, 24.780], ["M9", 171.724, 28.780], ["M9", 177.124, 20.780], ["M9", 177.124, 24.780], ["M9", 177.124, 28.780], ["M9", 182.524, 20.780], ["M9", 182.524, 24.780], ["M9", 182.524, 28.780], ["M9", 252.724, 20.780], ["M9", 252.724, 24.780], ["M9", 252.724, 28.780], ["M9", 258.124, 20.780], ["M9", 258.124, 24.780], ["M9", 258.124, 28.780], ["M9", 52.924, 60.780], ["M9", 52.924, 64.780], ["M9", 52.924, 68.780], ["M9", 58.324, 60.780], ["M9", 58.324, 64.780], ["M9", 58.324, 68.780], ["M9", 128.524, 60.780], ["M9", 128.524, 64.780], ["M9", 128.524, 68.780], ["M9", 133.924, 60.780], ["M9", 133.924, 64.780], ["M9", 133.924, 68.780], ["M9", 139.324, 60.780], ["M9", 139.324, 64.780], ["M9", 139.324, 68.780], ["M9", 209.524, 60.780], ["M9", 209.524, 64.780], ["M9", 209.524, 68.780], ["M9", 214.924, 60.780], ["M9", 214.924, 64.780], ["M9", 214.924, 68.780], ["M9", 220.324, 60.780], ["M9", 220.324, 64.780], ["M9", 220.324, 68.780], ["M9", 9.724, 100.780], ["M9", 9.724, 104.780], ["M9", 9.724, 108.780], ["M9", 15.124, 100.780], ["M9", 15.124, 104.780], ["M9", 15.124, 108.780], ["M9", 20.524, 100.780], ["M9", 20.524, 104.780], ["M9", 20.524, 108.780], ["M9", 90.724, 100.780], ["M9", 90.724, 104.780], ["M9", 90.724, 108.780], ["M9", 96.124, 100.780], ["M9", 96.124, 104.780], ["M9", 96.124, 108.780], ["M9", 101.524, 100.780], ["M9", 101.524, 104.780], ["M9", 101.524, 108.780], ["M9", 171.724, 100.780], ["M9", 171.724, 104.780], ["M9", 171.724, 108.780], ["M9", 177.124, 100.780], ["M9", 177.124, 104.780], ["M9", 177.124, 108.780], ["M9", 182.524, 100.780], ["M9", 182.524, 104.780], ["M9", 182.524, 108.780], ["M9", 252.724, 100.780], ["M9", 252.724, 104.780], ["M9", 252.724, 108.780], ["M9", 258.124, 100.780], ["M9", 258.124, 104.780], ["M9", 258.124, 108.780], ["M9", 52.924, 140.780], ["M9", 52.924, 144.780], ["M9", 52.924, 148.780], ["M9", 58.324, 140.780], ["M9", 58.324, 144.780], ["M9", 58.324, 148.780], ["M9", 128.524, 140.780], ["M9", 128.524, 144.780], ["M9", 128.524, 148.780], ["M9", 133.924, 140.780], ["M9", 133.924, 144.780], ["M9", 133.924, 148.780], ["M9", 139.324, 140.780], ["M9", 139.324, 144.780], ["M9", 139.324, 148.780], ["M9", 209.524, 140.780], ["M9", 209.524, 144.780], ["M9", 209.524, 148.780], ["M9", 214.924, 140.780], ["M9", 214.924, 144.780], ["M9", 214.924, 148.780], ["M9", 220.324, 140.780], ["M9", 220.324, 144.780], ["M9", 220.324, 148.780]]
+sources.VDDA = [["M9", 20.232, 29.760], ["M9", 20.232, 32.760], ["M9", 20.232, 35.760], ["M9", 25.632, 29.760], ["M9", 25.632, 32.760], ["M9", 25.632, 35.760]]
+sources.VSSA = [["M9", 23.032, 14.760], ["M9", 23.032, 17.760], ["M9", 23.032, 20.760], ["M9", 28.432, 14.760], ["M9", 28.432, 17.760], ["M9", 28.432, 20.760]]
+
+# ------------------------------------------------------------------------
+# Project goals
+# ------------------------------------------------------------------------
+
+[[goal]]
+figure  = "bench_pass_cycles"
+max     = 1080
+
+[[goal]]
+figure  = "bench_envelope_latency_cycles"
+max     = 23
+
+[[goal]]
+figure  = "bench_fcw_latency_cycles"
+max     = 23
+
+[[goal]]
+figure  = "output_latency_difference"
+value   = "bench_envelope_latency_cycles - bench_fcw_latency_cycles"
+min     = 0
+max     = 0
+
+# ------------------------------------------------------------------------
+# Goals of the ECO
+# ------------------------------------------------------------------------
+
+# Bounds on the change against release 1.0.1's layout, set from the patch's
+# own count before the route (make env-floor-patch, FLW-1077; runs/16).
+[[goal]]
+figure  = "cells_moved"
+max     = 0
+
+# ------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------
+
+# The patched copy's RTL without the floor in the clamp: the final netlist,
+# which has it, must then differ from the RTL.
+[[fault]]
+patch   = "tests/faults/env_floor_clamp_dropped.patch"
+fails   = "rtl"
+
+# The database patch with the cone of u_output_unit.envelope[3] left out:
+# the final netlist must then differ from the resynthesised netlist.
+[[fault]]
+name    = "env_floor_cone_left_out"
+build   = "make env-floor-fault-cone"
+fails   = "equiv"
+needs   = ["$work/results/asap7/erne_pbr/eco/6_final.odb", "$work/results/asap7/erne_pbr/base/1_2_yosys.v",
+           "build/env_floor/work/results/asap7/erne_pbr/base/1_2_yosys.v", "build/env_floor/start_nets.txt"]
