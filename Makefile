@@ -182,11 +182,18 @@ env-floor-synth: env-floor-src
 # of the start database that the cones can reuse
 FLOOR_PLAN     := $(FLOOR)/plan
 FLOOR_LIBDIR    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-FLOOR_PATCHED  := $(WORK)/results/asap7/erne_pbr/env_floor_patch
-FLOOR_RESULTS  := $(WORK)/results/asap7/erne_pbr/env_floor
-FLOOR_REPORTS  := $(WORK)/reports/asap7/erne_pbr/env_floor
+FLOOR_PATCH_VARIANT ?= env_floor_patch
+FLOOR_VARIANT  ?= env_floor
+FLOOR_PATCHED  := $(WORK)/results/asap7/erne_pbr/$(FLOOR_PATCH_VARIANT)
+FLOOR_RESULTS  := $(WORK)/results/asap7/erne_pbr/$(FLOOR_VARIANT)
+FLOOR_REPORTS  := $(WORK)/reports/asap7/erne_pbr/$(FLOOR_VARIANT)
 FLOOR_ODB      := $(FLOOR_RESULTS)/6_final.odb
 FLOOR_START    := $(FINAL_ODB)
+
+# The route of the changed nets: own (over the other nets' own wires, the
+# route of release 1.0.1's ECO) or held (the other nets held as special
+# wires, runs/16)
+FLOOR_ROUTE    ?= own
 
 .PHONY: env-floor-plan env-floor-patch env-floor env-floor-signoff env-floor-checks env-floor-frozen env-floor-fault-cone
 
@@ -203,23 +210,24 @@ env-floor-plan: env-floor-synth
 # changed nets, and ORFS's final report, which extracts the patched layout
 env-floor-patch: env-floor-plan
 	md5sum $(FLOOR_START) | tee $(FLOOR)/start.md5
-	$(ORFS) FLOW_VARIANT=env_floor_patch run RUN_SCRIPT=$(CURDIR)/flow/env_floor_eco.tcl \
+	$(ORFS) FLOW_VARIANT=$(FLOOR_PATCH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/env_floor_eco.tcl \
 	  RUN_LOG_NAME_STEM=env_floor_patch ERNE_FLOOR_START=$(CURDIR)/$(FLOOR_START) \
 	  ERNE_FLOOR_PLAN=$(CURDIR)/$(FLOOR_PLAN).tcl ERNE_FLOOR_RESULTS=$(CURDIR)/$(FLOOR_PATCHED) \
-	  ERNE_FLOOR_SCAN_REPORT=$(CURDIR)/$(FLOOR)/scan_chains_env_floor.rpt \
-	  ERNE_FLOOR_LEAF_FANOUT=16 ERNE_FLOOR_CHAIN_CAP=16 $(if $(FLOOR_STOP),ERNE_FLOOR_STOP=$(FLOOR_STOP))
-	$(if $(FLOOR_STOP),,$(ORFS) FLOW_VARIANT=env_floor_patch do-6_report)
+	  ERNE_FLOOR_SCAN_REPORT=$(CURDIR)/$(FLOOR)/scan_chains_$(FLOOR_VARIANT).rpt \
+	  ERNE_FLOOR_LEAF_FANOUT=16 ERNE_FLOOR_CHAIN_CAP=16 ERNE_FLOOR_ROUTE=$(FLOOR_ROUTE) \
+	  $(if $(FLOOR_STOP),ERNE_FLOOR_STOP=$(FLOOR_STOP))
+	$(if $(FLOOR_STOP),,$(ORFS) FLOW_VARIANT=$(FLOOR_PATCH_VARIANT) do-6_report)
 
 # The repair round of release 1.0.1 (flow/eco.tcl) on the extracted
 # patched layout, then ORFS's final report and GDS of the variant env_floor
 env-floor: env-floor-patch
-	$(ORFS) FLOW_VARIANT=env_floor_patch run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(ORFS) FLOW_VARIANT=$(FLOOR_PATCH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ERNE_ECO_RESULTS=$(CURDIR)/$(FLOOR_RESULTS)
-	$(ORFS) FLOW_VARIANT=env_floor do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(FLOOR_VARIANT) do-6_report do-gds
 
 # The [frozen] exceptions of the ECO's sign-off, from the patch's report
 env-floor-frozen:
-	python3 scripts/env_floor_frozen.py $(WORK)/reports/asap7/erne_pbr/env_floor_patch/env_floor_patch.rpt \
+	python3 scripts/env_floor_frozen.py $(WORK)/reports/asap7/erne_pbr/$(FLOOR_PATCH_VARIANT)/env_floor_patch.rpt \
 	  signoff/erne_pbr_env_floor.frozen.toml
 
 # The own checks of release 1.0 on the ECO's layout, then every group of
@@ -227,7 +235,7 @@ env-floor-frozen:
 # failing check does not stop the others, and the make fails at the end.
 FLOOR_SIGNOFF  := signoff/erne_pbr_env_floor.toml
 FLOOR_OWN      := OWN_ODB=$(FLOOR_ODB) OWN_RESULTS=$(FLOOR_RESULTS) OWN_REPORTS=$(FLOOR_REPORTS)/own \
-                  OWN_SCAN_REPORT=$(FLOOR)/scan_chains_env_floor.rpt OWN_RTL_ROOT=$(FLOOR_SRC) OWN_TAG=env_floor
+                  OWN_SCAN_REPORT=$(FLOOR)/scan_chains_$(FLOOR_VARIANT).rpt OWN_RTL_ROOT=$(FLOOR_SRC) OWN_TAG=env_floor
 
 env-floor-signoff: env-floor
 	$(MAKE) --no-print-directory env-floor-checks
@@ -238,7 +246,7 @@ env-floor-checks:
 	  echo "env-floor-checks: $$step"; \
 	  $(MAKE) --no-print-directory $$step $(FLOOR_OWN) || { failed=$$((failed + 1)); echo "env-floor-checks: $$step FAILED"; }; \
 	done; \
-	signoff run $(FLOOR_SIGNOFF) -D work=$(WORK) || failed=$$((failed + 1)); \
+	signoff run $(FLOOR_SIGNOFF) -D work=$(WORK) -D variant=$(FLOOR_VARIANT) || failed=$$((failed + 1)); \
 	echo "env-floor-checks: $$failed failed"; \
 	test $$failed -eq 0
 
@@ -260,6 +268,39 @@ env-floor-fault-cone:
 	  ERNE_FLOOR_LEAF_FANOUT=16 ERNE_FLOOR_CHAIN_CAP=16 ERNE_FLOOR_STOP=placed
 	mkdir -p $(FLOOR_RESULTS)
 	cp $(WORK)/results/asap7/erne_pbr/env_floor_fault/env_floor_placed.odb $(FLOOR_ODB)
+
+# Records of the ECO: the clock arrival of every sink under the branches
+# that gained a leaf buffer, on release 1.0.1's layout and the ECO's, one
+# corner a session; and a picture of the changed cells
+FLOOR_RECORD   := $(FLOOR)/record
+FLOOR_BRANCHES  = $$(sed -n 's/^leaf .* branch \([^ ]*\)$$/\1/p' $(WORK)/reports/asap7/erne_pbr/$(FLOOR_PATCH_VARIANT)/env_floor_patch.rpt | sort -u)
+
+.PHONY: env-floor-latency env-floor-picture
+
+env-floor-latency:
+	mkdir -p $(FLOOR_RECORD)
+	for corner in slow fast; do \
+	  libs="$$($(ORFS) -s print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //')"; \
+	  for side in start final; do \
+	    if [ $$side = start ]; then odb=$(FLOOR_START); spef=$(ECO_RESULTS)/6_final.spef; \
+	    else odb=$(FLOOR_ODB); spef=$(FLOOR_RESULTS)/6_final.spef; fi; \
+	    LATENCY_ODB=$$odb LATENCY_SPEF=$$spef LATENCY_LIBS="$$libs" LATENCY_SDC=constraints/erne_pbr_func.sdc \
+	      LATENCY_BRANCHES="$(FLOOR_BRANCHES)" LATENCY_OUT=$(FLOOR_RECORD)/latency_$${side}_$$corner.tsv \
+	      openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/branch_latency.tcl \
+	      > $(FLOOR_RECORD)/latency_$${side}_$$corner.log 2>&1 || { tail -5 $(FLOOR_RECORD)/latency_$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	  python3 scripts/branch_latency.py $(FLOOR_RECORD)/latency_start_$$corner.tsv \
+	    $(FLOOR_RECORD)/latency_final_$$corner.tsv $$corner --out $(FLOOR_RECORD)/latency_$$corner.txt || exit 1; \
+	done
+
+env-floor-picture:
+	mkdir -p $(FLOOR_RECORD) $(OUT)
+	DUMP_ODB=$(FLOOR_START) DUMP_OUT=$(FLOOR_RECORD)/start.tsv \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/layout_dump.tcl
+	DUMP_ODB=$(FLOOR_ODB) DUMP_OUT=$(FLOOR_RECORD)/final.tsv \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/layout_dump.tcl
+	$(PYTHON_EXE) scripts/eco_picture.py $(FLOOR_RECORD)/start.tsv $(FLOOR_RECORD)/final.tsv \
+	  $(OUT)/env_floor_changes.png --title "release 1.1: changed cells"
 
 # ------------------------------------------------------------------------
 # Hand-off views

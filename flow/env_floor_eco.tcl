@@ -781,8 +781,114 @@ foreach net [$block getNets] {
     dict set wires_before [$net getName] [erne_wire_signature $net]
   }
 }
+# ERNE_FLOOR_ROUTE = own (the route of release 1.0.1's ECO): the router
+# reads every other net's wires as its own routing, routes the changed nets
+# in its first passes and may move a wire near a marker in later ones.
+# ERNE_FLOOR_ROUTE = held (release 1.0's route, run 13): every other net is
+# held as special wires with its pins disconnected and its guides taken,
+# so that no wire of it can move, and is given back after the route; the
+# router then keeps no corner-to-corner spacing from those wires (runs 11
+# and 13).
+proc erne_hold_wire {net} {
+  set wire   [$net getWire]
+  set swire  [odb::dbSWire_create $net ROUTED]
+  set paths  [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $pshape]} {
+      set shape [$pshape cget -shape]
+      if {[$shape isVia]} {
+        set point [$pshape cget -point]
+        set via   [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $wire detach
+  # The guides go for the route and come back with the wires, so that a
+  # later route can rip the net up and route it again.
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  $net clearGuides
+  set touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set pins [$net getITerms]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  $net setSpecial
+  return [list $net $wire $pins $touch $guides]
+}
+
+proc erne_give_back {entry} {
+  lassign $entry net wire pins touch guides
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $wire attach $net
+  $net setDoNotTouch $touch
+  foreach saved $guides {
+    lassign $saved layer via x0 y0 x1 y1 congested term jumper
+    set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsConnectedToTerm $term
+    $guide setIsJumper $jumper
+  }
+}
+
+# ERNE_FLOOR_ROUTE = held_then_own: the held route, written as
+# env_floor_held.odb, then a route over the nets' own wires, which mends
+# the spacing misses that the held route leaves next to the held wires.
+set route_mode [expr {[info exists ::env(ERNE_FLOOR_ROUTE)] ? $::env(ERNE_FLOOR_ROUTE) : "own"}]
+if {$route_mode ni {own held held_then_own}} {
+  utl::error FLW 1083 "ERNE_FLOOR_ROUTE is $route_mode, not own, held or held_then_own"
+}
+set held {}
+if {$route_mode ne "own"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $changed_nets [$net getName]]} {
+      lappend held [erne_hold_wire $net]
+    }
+  }
+  utl::info FLW 1084 "[llength $held] routed nets held as special wires."
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/env_floor_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+foreach entry $held {
+  erne_give_back $entry
+}
+if {[llength $held] > 0} {
+  utl::info FLW 1085 "[llength $held] held nets given back their wires."
+}
+if {$route_mode eq "held_then_own"} {
+  set markers 0
+  set handle [open $::env(REPORTS_DIR)/env_floor_route_drc.rpt]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $handle
+  utl::info FLW 1086 "held route: $markers router markers; written as env_floor_held.odb, then routed over the own wires."
+  write_db $::env(ERNE_FLOOR_RESULTS)/env_floor_held.odb
+  file copy -force $::env(REPORTS_DIR)/env_floor_route_drc.rpt $::env(REPORTS_DIR)/env_floor_held_drc.rpt
+  detailed_route {*}$route_args
+}
 
 set open 0
 foreach net [$block getNets] {

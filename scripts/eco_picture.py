@@ -59,7 +59,7 @@ def main():
 
     canvas = Canvas(die)
     for kind, fill in KINDS:
-        canvas.layer(kind, fill, fill if kind == "unchanged" else 0x000000)
+        canvas.layer(kind, fill, fill)
     canvas.layer("SRAM", 0xe5e8e8, 0x424949)
     canvas.layer("PLL", 0xfad7a0, 0x784212)
     canvas.layer("keep-out", 0xc0392b, 0xc0392b, HATCHED, 2)
