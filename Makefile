@@ -302,6 +302,19 @@ env-floor-picture:
 	$(PYTHON_EXE) scripts/eco_picture.py $(FLOOR_RECORD)/start.tsv $(FLOOR_RECORD)/final.tsv \
 	  $(OUT)/env_floor_changes.png --title "release 1.1: changed cells"
 
+# The hand-off views of release 1.1 and their QA, from the ECO's layout,
+# and the abstract compared with release 1.0.1's, which must be equal
+FLOOR_HANDOFF  := $(WORK)/handoff_env_floor
+
+.PHONY: env-floor-views
+
+env-floor-views:
+	$(MAKE) --no-print-directory views views-check FINAL_ODB=$(FLOOR_ODB) ECO_RESULTS=$(FLOOR_RESULTS) \
+	  HANDOFF=$(FLOOR_HANDOFF)
+	test -f $(WORK)/handoff/erne_pbr.lef || $(MAKE) --no-print-directory views-abstract HANDOFF=$(WORK)/handoff
+	cmp $(WORK)/handoff/erne_pbr.lef $(FLOOR_HANDOFF)/erne_pbr.lef
+	@echo "env-floor-views: the abstract of release 1.1 equals release 1.0.1's"
+
 # ------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------

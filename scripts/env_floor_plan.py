@@ -653,6 +653,7 @@ def main():
     cuts = {}
     reused = {}
     inverted = {}
+    taken = set()
     stack = [new.sinks[key] for key in roots]
     seen_nets = set()
     while stack:
@@ -666,12 +667,17 @@ def main():
         if source[0] == "cut":
             cuts[net] = source[1]
             continue
+        # Each net of the database serves one cone net at most: the copies
+        # of a fan-out tree all carry one value, and taking them all from
+        # one net would hang the whole fan-out on it.
         value = new_sim.net(net)
-        if value in reusable:
+        if value in reusable and reusable[value] not in taken:
             reused[net] = reusable[value]
+            taken.add(reusable[value])
             continue
-        if value ^ mask in reusable:
+        if value ^ mask in reusable and reusable[value ^ mask] not in taken:
             inverted[net] = reusable[value ^ mask]
+            taken.add(reusable[value ^ mask])
             continue
         name = source[1]
         if name in seen_cells:
