@@ -275,7 +275,7 @@ env-floor-fault-cone:
 FLOOR_RECORD   := $(FLOOR)/record
 FLOOR_BRANCHES  = $$(sed -n 's/^leaf .* branch \([^ ]*\)$$/\1/p' $(WORK)/reports/asap7/erne_pbr/$(FLOOR_PATCH_VARIANT)/env_floor_patch.rpt | sort -u)
 
-.PHONY: env-floor-latency env-floor-picture
+.PHONY: env-floor-latency env-floor-picture env-floor-stage
 
 env-floor-latency:
 	mkdir -p $(FLOOR_RECORD)
@@ -291,6 +291,25 @@ env-floor-latency:
 	  done; \
 	  python3 scripts/branch_latency.py $(FLOOR_RECORD)/latency_start_$$corner.tsv \
 	    $(FLOOR_RECORD)/latency_final_$$corner.tsv $$corner --out $(FLOOR_RECORD)/latency_$$corner.txt || exit 1; \
+	done
+
+# Worst slack at the envelope stage on release 1.0.1's layout and the
+# ECO's, at the slow and fast corners
+FLOOR_STAGE    := u_output_unit.envelope*
+
+env-floor-stage:
+	mkdir -p $(FLOOR_RECORD)
+	rm -f $(FLOOR_RECORD)/stage_slack.txt
+	for corner in slow fast; do \
+	  libs="$$($(ORFS) -s print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //')"; \
+	  for side in start final; do \
+	    if [ $$side = start ]; then odb=$(FLOOR_START); spef=$(ECO_RESULTS)/6_final.spef; \
+	    else odb=$(FLOOR_ODB); spef=$(FLOOR_RESULTS)/6_final.spef; fi; \
+	    SLACK_ODB=$$odb SLACK_SPEF=$$spef SLACK_LIBS="$$libs" SLACK_SDC=constraints/erne_pbr_func.sdc \
+	      SLACK_CELLS='$(FLOOR_STAGE)' SLACK_CORNER="$$side $$corner" \
+	      openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/stage_slack.tcl 2>&1 \
+	      | grep '^stage_slack' | tee -a $(FLOOR_RECORD)/stage_slack.txt || exit 1; \
+	  done; \
 	done
 
 env-floor-picture:

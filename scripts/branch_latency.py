@@ -51,14 +51,14 @@ def main():
         new = [pin for pin, row in after.items() if row[0] == branch and pin not in before]
         if not old:
             continue
-        b = [before[pin][1] * 1000 for pin in old]
-        a = [after[pin][1] * 1000 for pin in old]
+        b = [before[pin][1] for pin in old]
+        a = [after[pin][1] for pin in old]
         d = [y - x for x, y in zip(b, a)]
         worst = max(worst, max(abs(v) for v in d))
         lines.append(f"{branch:48s} {len(old):5d} {min(b):6.1f} to {max(b):6.1f} {min(a):6.1f} to {max(a):6.1f} "
                      f"{min(d):+6.1f} to {max(d):+6.1f} {len(new):4d}")
         if new:
-            n = [after[pin][1] * 1000 for pin in new]
+            n = [after[pin][1] for pin in new]
             lines.append(f"{'  new flops on this branch':48s} {len(new):5d} {'':15s} {min(n):6.1f} to {max(n):6.1f}")
     lines.append(f"largest change at an existing sink: {worst:.1f} ps")
     text = "\n".join(lines)

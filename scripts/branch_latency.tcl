@@ -11,7 +11,7 @@
 #   LATENCY_LIBS     Liberty files of the corner
 #   LATENCY_SDC      functional constraints
 #   LATENCY_BRANCHES nets whose sinks are listed (through buffers)
-#   LATENCY_OUT      TSV: sink pin, rise arrival (max and min) in ns
+#   LATENCY_OUT      TSV: branch, sink pin, rise arrival (max and min) in ps
 
 foreach name {LATENCY_ODB LATENCY_SPEF LATENCY_LIBS LATENCY_SDC LATENCY_BRANCHES LATENCY_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -30,6 +30,8 @@ read_spef $::env(LATENCY_SPEF)
 
 set block [ord::get_db_block]
 set out [open $::env(LATENCY_OUT) w]
+# Arrivals come in the user's time unit, which the Liberty sets
+set to_ps [expr {[sta::unit_scale time] / 1e-12}]
 set count 0
 foreach branch $::env(LATENCY_BRANCHES) {
   set root [$block findNet $branch]
@@ -59,7 +61,8 @@ foreach branch $::env(LATENCY_BRANCHES) {
         puts "branch_latency: no clock arrival at $pin_name"
         exit 1
       }
-      puts $out [join [list $branch $pin_name $late $early] \t]
+      puts $out [join [list $branch $pin_name [format %.2f [expr {$late * $to_ps}]] \
+        [format %.2f [expr {$early * $to_ps}]]] \t]
       incr count
     }
   }

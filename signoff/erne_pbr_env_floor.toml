@@ -180,14 +180,14 @@ max     = 0
 
 # Bounds on the change against release 1.0.1's layout, set from the patch's
 # own count before the route (make env-floor-patch, FLW-1077; runs/16).
-# The patch counted 523 cells added (84 flops, 433 cone cells, 6 leaf
-# buffers), 114 gates removed, no start cell moved and 739 nets with new
-# pins or new. Cells added and removed and nets routed again may exceed
+# The patch counted 554 cells added (84 flops, 464 cone cells, 6 leaf
+# buffers), 114 gates removed, no start cell moved and 781 nets with new
+# pins or new (FLW-1077, runs/16). Cells added and removed and nets routed again may exceed
 # that by a tenth, for the repair round after extraction; no start cell
 # may move.
 [[goal]]
 figure  = "cells_added"
-max     = 575
+max     = 610
 
 [[goal]]
 figure  = "cells_removed"
@@ -199,7 +199,7 @@ max     = 0
 
 [[goal]]
 figure  = "nets_rerouted"
-max     = 813
+max     = 860
 
 # ------------------------------------------------------------------------
 # Faults

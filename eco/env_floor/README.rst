@@ -33,6 +33,33 @@ The patches were applied to a copy of the checkout and run there: the
 block's bench passed all 12 runs on the patched RTL, and the 9 runs of
 release 1.0 passed on the frozen RTL with the bench patch applied, while
 the three floor runs failed there. Each fault patch failed at least one of
-the runs its header names. The database ECO, its sign-off configuration
-``signoff/erne_pbr_env_floor.toml`` and the make target that applies the
-patches are not written yet.
+the runs its header names.
+
+The ECO is built by make from a clean checkout, in the steps of the
+following table.
+
+==========================  ==========================================================================
+Target                      What it does
+==========================  ==========================================================================
+``env-floor-src``           copies the checkout's sources to ``build/env_floor/src``, applies
+                            ``rtl.patch`` and ``bench.patch``, and writes the design file of the
+                            sign-off (``scripts/env_floor_design.py``)
+``env-floor-synth``         synthesizes the copy with release 1.0's settings: the source of the new
+                            logic and ``files.synth`` of the ECO's sign-off
+``env-floor-plan``          compares release 1.0's netlist with the copy's, register by register
+                            (``scripts/env_floor_plan.py``), and writes the cones to copy, the
+                            changed points and the nets of the start database that the cones reuse
+``env-floor-patch``         release 1.0.1's routed database (built first if missing), patched,
+                            placed, clocked, stitched and routed (``flow/env_floor_eco.tcl``), then
+                            ORFS's final report, which extracts it
+``env-floor``               the repair round of release 1.0.1 (``flow/eco.tcl``) on the extracted
+                            layout, then ORFS's final report and GDS of the variant ``env_floor``
+``env-floor-signoff``       ``env-floor``, the own checks of release 1.0 on the ECO's layout and
+                            ``signoff run signoff/erne_pbr_env_floor.toml``
+``env-floor-views``         the hand-off views of release 1.1 and their QA, and the abstract compared
+                            with release 1.0.1's
+==========================  ==========================================================================
+
+``ENV_FLOOR`` is the first member of ``output_config_t``, so that the packed
+fields of release 1.0 keep their bit positions and their registers their
+names in the ECO.
