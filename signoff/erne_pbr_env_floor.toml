@@ -219,3 +219,21 @@ build   = "make env-floor-fault-cone"
 fails   = "equiv"
 needs   = ["$work/results/asap7/erne_pbr/eco/6_final.odb", "$work/results/asap7/erne_pbr/base/1_2_yosys.v",
            "build/env_floor/work/results/asap7/erne_pbr/base/1_2_yosys.v", "build/env_floor/start_nets.txt"]
+
+# Mutants that the block's bench cannot reach on the patched RTL either (the
+# same three survive sign-off's mutants there), caught by the patched copy's
+# unit benches
+[[fault]]
+patch   = "tests/faults/env_floor_mutant_flag_saturation.patch"
+command = "bash build/env_floor/src/tests/unit/run_units.sh build/units/fault_floor"
+says    = "FAIL  envelope_unit_tb"
+
+[[fault]]
+patch   = "tests/faults/env_floor_mutant_apb_hold_ack.patch"
+command = "bash build/env_floor/src/tests/unit/run_units.sh build/units/fault_floor"
+says    = "FAIL  apb_ratio_tb"
+
+[[fault]]
+patch   = "tests/faults/env_floor_mutant_gate_enable.patch"
+command = "bash build/env_floor/src/tests/unit/run_units.sh build/units/fault_floor"
+says    = "FAIL  output_unit_tb"
