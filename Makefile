@@ -195,6 +195,9 @@ FLOOR_START    := $(FINAL_ODB)
 # wires, runs/16)
 FLOOR_ROUTE    ?= own
 
+# Free sites left and right of each new cell
+FLOOR_PADDING  ?= 2
+
 .PHONY: env-floor-plan env-floor-patch env-floor env-floor-signoff env-floor-checks env-floor-frozen env-floor-fault-cone
 
 env-floor-plan: env-floor-synth
@@ -208,14 +211,28 @@ env-floor-plan: env-floor-synth
 # Release 1.0.1's routed database, made by its own flow when it is missing,
 # then the patch, placement, chains, leaf buffers and the route of the
 # changed nets, and ORFS's final report, which extracts the patched layout
+# A route that stops on a start cell's pin without an access point
+# (DRT-1231) is tried again with that cell's signal nets routed too, up to
+# three tries; the cells are kept in $(FLOOR)/dirty_$(FLOOR_PATCH_VARIANT).txt.
+FLOOR_PATCH_LOG = $(WORK)/logs/asap7/erne_pbr/$(FLOOR_PATCH_VARIANT)/env_floor_patch.log
+
 env-floor-patch: env-floor-plan
 	md5sum $(FLOOR_START) | tee $(FLOOR)/start.md5
-	$(ORFS) FLOW_VARIANT=$(FLOOR_PATCH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/env_floor_eco.tcl \
-	  RUN_LOG_NAME_STEM=env_floor_patch ERNE_FLOOR_START=$(CURDIR)/$(FLOOR_START) \
-	  ERNE_FLOOR_PLAN=$(CURDIR)/$(FLOOR_PLAN).tcl ERNE_FLOOR_RESULTS=$(CURDIR)/$(FLOOR_PATCHED) \
-	  ERNE_FLOOR_SCAN_REPORT=$(CURDIR)/$(FLOOR)/scan_chains_$(FLOOR_VARIANT).rpt \
-	  ERNE_FLOOR_LEAF_FANOUT=16 ERNE_FLOOR_CHAIN_CAP=16 ERNE_FLOOR_ROUTE=$(FLOOR_ROUTE) \
-	  $(if $(FLOOR_STOP),ERNE_FLOOR_STOP=$(FLOOR_STOP))
+	rm -f $(FLOOR)/dirty_$(FLOOR_PATCH_VARIANT).txt
+	for try in 1 2 3; do \
+	  $(ORFS) FLOW_VARIANT=$(FLOOR_PATCH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/env_floor_eco.tcl \
+	    RUN_LOG_NAME_STEM=env_floor_patch ERNE_FLOOR_START=$(CURDIR)/$(FLOOR_START) \
+	    ERNE_FLOOR_PLAN=$(CURDIR)/$(FLOOR_PLAN).tcl ERNE_FLOOR_RESULTS=$(CURDIR)/$(FLOOR_PATCHED) \
+	    ERNE_FLOOR_SCAN_REPORT=$(CURDIR)/$(FLOOR)/scan_chains_$(FLOOR_VARIANT).rpt \
+	    ERNE_FLOOR_LEAF_FANOUT=16 ERNE_FLOOR_CHAIN_CAP=16 ERNE_FLOOR_PADDING=$(FLOOR_PADDING) \
+	    ERNE_FLOOR_ROUTE=$(FLOOR_ROUTE) ERNE_FLOOR_DIRTY=$(CURDIR)/$(FLOOR)/dirty_$(FLOOR_PATCH_VARIANT).txt \
+	    $(if $(FLOOR_STOP),ERNE_FLOOR_STOP=$(FLOOR_STOP)) && break; \
+	  grep -q 'ERROR DRT-1231' $(FLOOR_PATCH_LOG) || exit 1; \
+	  test $$try -lt 3 || exit 1; \
+	  sed -n 's/.*ERROR DRT-1231\] Pin \(.*\)\/[A-Za-z0-9_]* does not have access point.*/\1/p' $(FLOOR_PATCH_LOG) \
+	    | tee -a $(FLOOR)/dirty_$(FLOOR_PATCH_VARIANT).txt; \
+	  cp $(FLOOR_PATCH_LOG) $(FLOOR_PATCH_LOG:.log=_try$$try.log); \
+	done
 	$(if $(FLOOR_STOP),,$(ORFS) FLOW_VARIANT=$(FLOOR_PATCH_VARIANT) do-6_report)
 
 # The repair round of release 1.0.1 (flow/eco.tcl) on the extracted

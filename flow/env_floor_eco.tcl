@@ -373,8 +373,17 @@ proc erne_place_new {insts} {
   }
 }
 
-# Every other cell is locked, so that only the new cells move
+# Every other cell is locked, so that only the new cells move. New cells
+# keep ERNE_FLOOR_PADDING sites free on their left and right: a new cell
+# abutting a start cell can leave one of its pins without an access point,
+# which stopped run 16's second route in its third pass (DRT-1231) when the
+# router took up that pin's untouched net near a marker.
 proc erne_legalize {} {
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::before [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+      dpl::set_padding_inst $inst $::env(ERNE_FLOOR_PADDING) $::env(ERNE_FLOOR_PADDING)
+    }
+  }
   set locked {}
   foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::before [$inst getName]]} {
@@ -763,6 +772,33 @@ proc erne_wire_signature {net} {
   }
   return [lsort $text]
 }
+
+# Start cells whose pins the router found without an access point in an
+# earlier try (DRT-1231, listed in ERNE_FLOOR_DIRTY): their signal nets,
+# clocks aside, are routed again too.
+set dirty 0
+if {[info exists ::env(ERNE_FLOOR_DIRTY)] && [file exists $::env(ERNE_FLOOR_DIRTY)]} {
+  set handle [open $::env(ERNE_FLOOR_DIRTY)]
+  foreach name [split [read $handle] "\n"] {
+    set name [string trim $name]
+    if {$name eq ""} { continue }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 1087 "cell $name of ERNE_FLOOR_DIRTY is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" ||
+          [[$iterm getMTerm] getName] in {CLK SE}} { continue }
+      if {![dict exists $changed_nets [$net getName]]} {
+        dict set changed_nets [$net getName] $net
+        incr dirty
+      }
+    }
+  }
+  close $handle
+}
+utl::info FLW 1088 "$dirty nets of cells without pin access in an earlier try are routed again too."
 
 set taken 0
 dict for {name net} $changed_nets {
