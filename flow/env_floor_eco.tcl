@@ -904,6 +904,18 @@ if {$route_mode ne "own"} {
   utl::info FLW 1084 "[llength $held] routed nets held as special wires."
 }
 set route_args [list -output_drc $::env(REPORTS_DIR)/env_floor_route_drc.rpt -verbose 1]
+
+# The router's own pin access on a routed block left scan pins of start
+# flops next to new cells without an access point (DRT-1231 in run 16's
+# second and third tries, on nets that it took up near a marker in its
+# third pass), while a full pin access of the same placement found one for
+# each. The pin access is therefore computed for the whole block first and
+# the router reads it from the database (-no_pin_access).
+if {![info exists ::env(ERNE_FLOOR_PIN_ACCESS)] || $::env(ERNE_FLOOR_PIN_ACCESS) eq "full"} {
+  pin_access
+  lappend route_args -no_pin_access
+  utl::info FLW 1089 "pin access computed for the whole block; the router reads it from the database."
+}
 detailed_route {*}$route_args
 foreach entry $held {
   erne_give_back $entry

@@ -1,0 +1,102 @@
+..
+   ------------------------------------------------------------------------
+   16_env_floor_eco.rst  Run 16, the envelope floor ECO on release 1.0.1's layout
+   ------------------------------------------------------------------------
+
+==========================================================
+Run 16: the envelope floor ECO on release 1.0.1's layout
+==========================================================
+
+Run 16 is the first run of release 1.1's ECO (``make env-floor``, commits
+``db8da44`` to ``49ffe63``) in the main checkout of this machine. Its start
+is run 15's final database, built by ``make signoff`` from a clean clone of
+``c48d6a0`` on this machine and copied into the work folder (``6_final.odb``
+of variant ``eco``, MD5 ``45c655d3ec4093cc35a99a7bcfee1e71``). The flow of
+release 1.0.1 was not run again; its files are unchanged since ``c48d6a0``
+apart from ``export FLOW_HOME`` in the Makefile and the own checks' targets,
+which now take their layout from variables. The ECO ran at 10 threads.
+
+1. The patch
+============
+
+The patched copy (``make env-floor-src``) was synthesized with release 1.0's
+settings in 5 min 1 s. ``scripts/env_floor_plan.py`` compared its netlist
+with release 1.0's, register by register, over 16,384 random patterns of
+every register, input port and macro output, in 11 seconds:
+
+* 8,315 compared points in the old netlist (registers, output ports, macro
+  inputs, clock-gate enables and the resets of the two reset synchronizers),
+  8,379 in the new;
+* 25 changed points: ``u_output_unit.envelope[11:0]``,
+  ``u_register_file.reg_read_data[11:0]`` and ``u_register_file.reg_error``
+  (the read of 0x034 and its error response);
+* 84 new registers: ``env_floor``, ``output_config[59:48]`` (the committed
+  floor), ``floor_loaded``, ``floor_active``, ``floor_selected``,
+  ``floor_product`` and ``floor_scaled``, each 12 bits;
+* five numbered flops of Yosys (``_148336_`` to ``_148340_``) paired with
+  their namesakes of the new netlist by function, and 20 old registers
+  without a partner: ``u_evm_unit.budget_energy[15:0]`` and
+  ``budget_sum[3:0]``, which the new synthesis dropped because the low half
+  of the budget compare is constant; what reads them agrees with the new
+  netlist for random values of them, so they stay in the database.
+
+The first draft of the RTL patch appended ``env_floor`` to the packed
+``output_config_t``, which moved the 48 bits of release 1.0 up by 12 and
+gave 268 changed points; with the floor as the first member the fields keep
+their bit positions and their registers their names.
+
+The cones of the changed and new points, cut at registers, ports, macros
+and clock gates, hold 464 cells to copy. The copy reads 231 cut nets and
+takes 41 nets of the start database whose values equal a cone net's, and 6
+through an inverter. A first plan let every cone net with one value take the
+same old net, so that the 48 copies of one fan-out tree hung on one driver:
+after the repair round 51 pins still had 580 ps of slew against 320 ps. Each
+old net now serves one cone net, and no net gains more than 10 new loads.
+
+2. Placement, clock and chains
+==============================
+
+The patch made 84 new scan flops, copied the 464 cells, moved the 25 changed
+points to their new cones and removed the 114 gates left without a load. New
+cells started at the mean of the cells they share a net with and were
+legalized with every start cell locked and two free sites on each side:
+the largest move was 5.5 um, and no start cell moved (``FLW-1077``).
+
+New leaf buffers (BUFx16f, the tree's own leaf cell) on the gates' trees
+clock the new flops, as given in the following table (``FLW-1072``).
+
+=======================  =====  =====================================  =============================  ========
+Leaf                     Flops  Branch                                 Existing leaf nearest          Distance
+=======================  =====  =====================================  =============================  ========
+``clkbuf_env_floor_0``   15     ``clknet_3_5__leaf_u_output_unit...``  ``clkbuf_leaf_14_...``         51.0 um
+``clkbuf_env_floor_1``   15     ``clknet_3_6__leaf_u_output_unit...``  ``clkbuf_leaf_18_...``         33.2 um
+``clkbuf_env_floor_2``   15     ``clknet_3_6__leaf_u_output_unit...``  ``clkbuf_leaf_19_...``         24.0 um
+``clkbuf_env_floor_3``   15     ``clknet_3_6__leaf_u_output_unit...``  ``clkbuf_leaf_19_...``         5.3 um
+``clkbuf_env_floor_4``   12     ``clknet_1_0__leaf_u_register_file...``  ``clkbuf_leaf_23_...``       11.6 um
+``clkbuf_env_floor_5``   12     ``clknet_1_0__leaf_u_register_file...``  ``clkbuf_leaf_10_...``       6.5 um
+=======================  =====  =====================================  =============================  ========
+
+The new flops joined eight of the 15 ``clk`` chains, none the ``pclk``
+chain, at most 16 a chain (``FLW-1076``): chain 5 gained 7, chain 6 1, chains
+7, 8 and 14 16 each, chain 10 14, chain 11 12 and chain 12 2, each after the
+chain flop nearest the group's centre, in nearest-next order.
+
+3. Route
+========
+
+ROUTE_SECTION
+
+4. Repair round
+===============
+
+REPAIR_SECTION
+
+5. Against release 1.0.1
+========================
+
+TABLE_SECTION
+
+6. Sign-off
+===========
+
+SIGNOFF_SECTION
