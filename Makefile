@@ -239,7 +239,7 @@ env-floor-patch: env-floor-plan
 # patched layout, then ORFS's final report and GDS of the variant env_floor
 env-floor: env-floor-patch
 	$(ORFS) FLOW_VARIANT=$(FLOOR_PATCH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ERNE_ECO_RESULTS=$(CURDIR)/$(FLOOR_RESULTS)
+	  ERNE_ECO_RESULTS=$(CURDIR)/$(FLOOR_RESULTS) ERNE_ECO_PIN_ACCESS=full
 	$(ORFS) FLOW_VARIANT=$(FLOOR_VARIANT) do-6_report do-gds
 
 # The [frozen] exceptions of the ECO's sign-off, from the patch's report

@@ -190,8 +190,8 @@ patch (``eco/env_floor/rtl.patch``) was reviewed again by a reader who had no
 part in it, against the specification and the patched RTL. The findings of
 both readings are given in the following table. Entries 1 to 5 come from the
 plan's review and entries 6 to 10 from the reading of the patch. Where the
-cover is the ECO on the database or its sign-off configuration, it has not
-been run yet, as the table says.
+cover is the ECO on the database or its sign-off configuration, the entry
+says how far run 16 (``runs/16_env_floor_eco.rst``) took it.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +210,10 @@ been run yet, as the table says.
      - fillers out, placement, route of the changed nets, extraction, repair,
        route of the repaired nets again until clean, fill last
      - the ECO's log (slack after each round) and sign-off timing of the ECO
-       configuration; not yet run
+       configuration; run 16's first try read setup -93.2 ps and hold -21.9 ps
+       on the extracted patched layout, and its repair round reached +10.3 ps
+       and +5.1 ps before its route, which was stopped for another cause; the
+       repair round has not yet run to a final layout
    * - 2
      - A scale with one register stage more than the floor lets a commit one
        cycle before an output block start load a new floor with the old scale
@@ -230,7 +233,9 @@ been run yet, as the table says.
      - the ECO configuration's design is the patched RTL, so that sign-off
        compares the final netlist with it and runs the bench on it
      - sign-off ``rtl``, ``equiv`` and ``gatesim`` of the ECO configuration;
-       not yet run
+       ``design`` and ``bench`` pass on the patched copy (run 16, and CI's
+       lane ``ci-floor``); the checks of the final netlist have not yet run
+       on a final layout
    * - 4
      - New registers hung on an existing leaf of the clock tree raise its load
        and delay every sink on it, the launching register of the envelope
@@ -240,16 +245,18 @@ been run yet, as the table says.
        listed under ``except`` of ``[frozen]``, and the latency of the
        existing sinks of the affected branches is compared with release
        1.0.1
-     - the ECO record's latency comparison and sign-off ``clocks``; not yet
-       run
+     - the ECO record's latency comparison (``make env-floor-latency``) and
+       sign-off ``clocks``; the patch of run 16 made six leaf buffers on three
+       branches, and the comparison has not yet run on a final layout
    * - 5
      - The live register's fan-in comes from the APB bridge, whose nearest
        scan chain can be the ``pclk`` one, so a ``clk`` register would join a
        chain of the other domain.
      - low
      - new registers join only the 15 ``clk`` chains
-     - the layout check of chains and domains and the scan shift through
-       every chain; not yet run
+     - the patch joins only chains 0 to 14 (``FLW-1076``: eight chains in
+       run 16); the layout check and the scan shift through every chain have
+       not yet run on a final layout
    * - 6
      - The plan's size of 48 to 60 flip-flops and about 200 cells is too
        small: the floor needs seven 12-bit registers (84 flip-flops), since
@@ -259,7 +266,9 @@ been run yet, as the table says.
      - the specification gives 84 flip-flops and the two registers that carry
        the floor with its sample; the ECO's goals on cells added are set from
        the patch's own count
-     - the ECO's list of cells added and sign-off ``frozen``; not yet run
+     - the ECO's list of cells added (554 in run 16: 84 flops, 464 cone
+       cells, 6 leaf buffers) and the goals of sign-off ``frozen``, set from
+       that count; ``frozen`` has not yet run on a final layout
    * - 7
      - Joining the nearest chain and adding at most about 16 cells to a chain
        cannot both hold: the partners of the new output-unit registers lie
@@ -267,8 +276,9 @@ been run yet, as the table says.
      - medium
      - new registers are assigned by distance with a cap of 16 a chain, and
        the rest go to the next-nearest ``clk`` chain
-     - the ECO's chain report with the cells added to each chain, and the
-       scan shift; not yet run
+     - the ECO's chain report: in run 16 chains 7, 8 and 14 took 16 new flops
+       each, chain 10 14, chain 11 12, chain 5 7, chain 12 2 and chain 6 1;
+       the scan shift has not yet run on a final layout
    * - 8
      - One new leaf buffer for 60 new output-unit registers would carry about
        2.3 times the largest leaf of the tree (4 to 26 sinks, median 18),
@@ -276,8 +286,9 @@ been run yet, as the table says.
      - low
      - several new leaf buffers within the tree's fanout range, at least three
        in the output unit and one in the register file
-     - the ECO record's sinks and latency for each new leaf, sign-off
-       ``clocks`` and hold at FF; not yet run
+     - the ECO record's sinks for each new leaf (four of 15 flops in the
+       output unit, two of 12 in the register file, run 16); latency, sign-off
+       ``clocks`` and hold at FF have not yet run on a final layout
    * - 9
      - The specification said that ``env_data`` with ``env_valid`` low is
        that of release 1.0, but ``env_data`` holds the last envelope word,

@@ -377,3 +377,26 @@ views:
   cells' pins and extracted no device;
 * the drop of the SRAMs and the PLL is what their Liberty and the sign-off
   settings state, and the timing models carry no OCV (section 5).
+
+10. Release 1.1
+===============
+
+Release 1.1 adds the envelope floor as a functional ECO on the routed
+layout of release 1.0.1 (the project's README, section 9). It is not signed
+off, and no view of it is handed off yet; the figures above are release
+1.0.1's. The ECO keeps the outline, the pins and their order, the placement
+of every cell of release 1.0.1 and its clock tree, with new cells added
+beside them, so integration takes the following again when release 1.1 is
+handed off:
+
+* the netlist, the SPEF, the GDS and the routed DEF, which all change;
+* the timing models, if any arc at a port moved: the new cells change loads
+  and wires near the envelope stage and the register file, and the output
+  registers of ``env_data`` are not part of the change;
+* the abstract only if it differs from release 1.0.1's, which ``make
+  env-floor-views`` checks byte for byte, since the pins, the outline and the
+  occupied layers stay;
+* the register map: 0x034 is ``ENV_FLOOR`` and no longer answers with
+  ``apb_pslverr`` (``doc/interface.rst``).
+
+The constraints, the PLL's views and the bump plan do not change.

@@ -467,6 +467,15 @@ if {[dict size $nets] > 0} {
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
+  # Off by default, and so in release 1.0.1's flow. The envelope floor ECO
+  # sets ERNE_ECO_PIN_ACCESS = full: the router's own pin access on a
+  # patched block left pins of start cells next to new cells without an
+  # access point (DRT-1231, run 16), while a full pin access found one.
+  if {[info exists ::env(ERNE_ECO_PIN_ACCESS)] && $::env(ERNE_ECO_PIN_ACCESS) eq "full"} {
+    pin_access
+    lappend route_args -no_pin_access
+    utl::info FLW 1051 "pin access computed for the whole block; the router reads it from the database."
+  }
   detailed_route {*}$route_args
 
   set open 0

@@ -84,7 +84,43 @@ chain flop nearest the group's centre, in nearest-next order.
 3. Route
 ========
 
-ROUTE_SECTION
+The changed nets were routed over the other nets' own wires, the route of
+release 1.0.1's ECO (``ERNE_FLOOR_ROUTE = own``), in four tries at 10
+threads, as given in the following table. Each try's first pass visits the
+whole die.
+
+===  ==============================  ================================  =========================================
+Try  Patch and route                 Router's passes                   Outcome
+===  ==============================  ================================  =========================================
+1    first plan (433 cone cells),    2,201 ... 111, 5, 2, 2, 0 in      0 markers; the router rewrote the wires
+     739 nets                        26 min 25 s, peak 36.6 GB         of 322 other nets; the plan's fan-out
+                                                                       fault (section 1) left 51 slew misses
+2    464 cone cells, 781 nets        2,389, 766, stopped in the third  ``DRT-1231``: no access point for the SI
+                                                                       pin of ``correction_q[10]``, a start flop
+                                                                       under the new ``floor_selected[7]``
+3    two free sites beside each new  2,321, 652, stopped in the third  the same pin again; the next try routed
+     cell, 782 nets                                                    that cell's three signal nets again and
+                                                                       stopped on the SE pin of
+                                                                       ``delayed[10][6]``
+4    full ``pin_access`` first, the  TRY4_PASSES                       TRY4_OUTCOME
+     router reading it from the
+     database
+===  ==============================  ================================  =========================================
+
+In tries 2 and 3 the error came in the third pass, the first that takes up
+nets near a marker, and each time on a pin of an untouched start flop next
+to new cells. A full ``pin_access`` of the same placement (2 min 55 s at 10
+threads) found an access point for every pin of those cells, and run 15's
+database has one stored for each, so the router's own pin access on the
+patched block had left them out. Try 4 computes the pin access for the whole
+block before the route and runs the router with ``-no_pin_access``.
+
+No try kept every other wire: the router's later passes take up nets near
+their markers, as in release 1.0.1's ECO (46 nets in runs 14 and 15). The
+route with every other net held as special wires (``ERNE_FLOOR_ROUTE =
+held``, release 1.0's route, which keeps no corner spacing from those wires
+in the router, runs 11 and 13) and the held route mended by a route over the
+own wires (``held_then_own``) are written but were not run in this session.
 
 4. Repair round
 ===============
