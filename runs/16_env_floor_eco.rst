@@ -102,18 +102,26 @@ Try  Patch and route                 Router's passes                   Outcome
      cell, 782 nets                                                    that cell's three signal nets again and
                                                                        stopped on the SE pin of
                                                                        ``delayed[10][6]``
-4    full ``pin_access`` first, the  TRY4_PASSES                       TRY4_OUTCOME
+4    full ``pin_access`` first, the  2,321, 652, stopped in the third  the same pin of ``correction_q[10]``
      router reading it from the
      database
+5    as 4, with ``correction_q[10]``  TRY5_PASSES                      TRY5_OUTCOME
+     's signal nets routed again
 ===  ==============================  ================================  =========================================
 
 In tries 2 and 3 the error came in the third pass, the first that takes up
 nets near a marker, and each time on a pin of an untouched start flop next
 to new cells. A full ``pin_access`` of the same placement (2 min 55 s at 10
 threads) found an access point for every pin of those cells, and run 15's
-database has one stored for each, so the router's own pin access on the
-patched block had left them out. Try 4 computes the pin access for the whole
-block before the route and runs the router with ``-no_pin_access``.
+database has one stored for each. Try 4 therefore computed the pin access
+for the whole block before the route and ran the router with
+``-no_pin_access``, reading it from the database; it stopped on the same pin
+in the same pass, so the access points themselves are not what the router
+misses there. The cause is not found: the pins lie next to new flops in the
+rows above or below (``floor_selected[7]`` and ``[8]`` by
+``correction_q[10]``), and the error comes only when a pass takes up such an
+untouched net near a marker. Run 15's database has 1,829 of its 292,216
+connected signal pins without a stored access point, none of them these.
 
 No try kept every other wire: the router's later passes take up nets near
 their markers, as in release 1.0.1's ECO (46 nets in runs 14 and 15). The
@@ -125,14 +133,55 @@ own wires (``held_then_own``) are written but were not run in this session.
 4. Repair round
 ===============
 
-REPAIR_SECTION
+The repair round of release 1.0.1 (``flow/eco.tcl``) ran once, on the
+extracted layout of try 1. It read the patched layout at setup -93.2 ps and
+hold -21.9 ps with 52 pins over their slew limit, resized 19 cells (14
+threshold swaps), swapped pins on one, added 8 hold buffers and reached
++10.3 ps and +5.1 ps on the old wires::
+
+    [INFO FLW-1044] setup -93.17 ps, hold -21.92 ps, 52 pins over a limit: repairs to margins of 10 and 5 ps.
+    [INFO FLW-1045] after the repairs, on the base's wires: setup 10.26 ps, hold 5.10 ps.
+    [INFO FLW-1046] cells: 8 added, 0 removed, 12 threshold swaps and 0 other resizes in place, 5 resized to a new footprint, 0 moved by legalization.
+
+Its one stronger driver left 51 pins over the limit, the fan-out fault of
+the first plan (section 1), and the round was stopped before its route. The
+mended plan has not yet reached the repair round. Since try 4 the round runs
+with the same full pin access (``ERNE_ECO_PIN_ACCESS = full``, off by
+default in release 1.0.1's flow).
 
 5. Against release 1.0.1
 ========================
 
-TABLE_SECTION
+No final layout of the ECO exists yet, so the comparison with release
+1.0.1's layout (run 15) is not made: cells added, removed and moved, nets
+routed again, setup and hold at each corner, the worst slack of the envelope
+stage (``make env-floor-stage``; 591.9 ps of setup and 54.5 ps of hold at
+SS on run 15's layout), the latency of the sinks on the three changed
+branches (``make env-floor-latency``), power, drops, wire, DRC and time wait
+for one. The figures of the patch before its route are those of sections 1
+and 2. A picture of the changed cells of try 3's placement, drawn by
+``scripts/eco_picture.py``, is ``runs/16/changed_cells.png``.
 
 6. Sign-off
 ===========
 
-SIGNOFF_SECTION
+The ECO's sign-off configuration ran on the patched copy's sources only,
+as given in the following table (``signoff run
+signoff/erne_pbr_env_floor.toml --only ...`` on its own ``--out``, in the
+main checkout, except the CI lane).
+
+============================  =====================================  ==================================
+Checks                        Result                                 Run
+============================  =====================================  ==================================
+lock, design, bench           2 of 2, 14 of 14, 16 of 16; 490 s at   main checkout, 3 threads
+                              3 threads for the bench
+coverage, mutants             3 of 3 (558 s), 2 of 2 (1,264 s); the  main checkout, 4 threads
+                              survivors 93, 96 and 105 of release
+                              1.0
+ci-floor (design, bench)      ``lock`` N/A in a clone, 14 of 14,     clean clone of ``679e904``, empty
+                              16 of 16 in 7 min 32 s                 ``HOME``, 2 threads
+============================  =====================================  ==================================
+
+Nothing of the final netlist or layout was judged: ``gatesim``, ``equiv``,
+``rtl``, ``frozen``, the layout, decks, timing and the faults wait for a
+final layout.
