@@ -105,8 +105,9 @@ Try  Patch and route                 Router's passes                   Outcome
 4    full ``pin_access`` first, the  2,321, 652, stopped in the third  the same pin of ``correction_q[10]``
      router reading it from the
      database
-5    as 4, with ``correction_q[10]``  TRY5_PASSES                      TRY5_OUTCOME
-     's signal nets routed again
+5    as 4, with ``correction_q[10]``  2,325, 654, stopped in the third  past ``correction_q[10]``, whose nets
+     's signal nets routed again                                       were routed in the first pass, to the SE
+                                                                       pin of ``delayed[10][6]``, as in try 3
 ===  ==============================  ================================  =========================================
 
 In tries 2 and 3 the error came in the third pass, the first that takes up
@@ -117,11 +118,17 @@ database has one stored for each. Try 4 therefore computed the pin access
 for the whole block before the route and ran the router with
 ``-no_pin_access``, reading it from the database; it stopped on the same pin
 in the same pass, so the access points themselves are not what the router
-misses there. The cause is not found: the pins lie next to new flops in the
-rows above or below (``floor_selected[7]`` and ``[8]`` by
-``correction_q[10]``), and the error comes only when a pass takes up such an
-untouched net near a marker. Run 15's database has 1,829 of its 292,216
-connected signal pins without a stored access point, none of them these.
+misses there. The cause is not found. ``correction_q[10]`` lies under the
+new ``floor_selected[7]``, but ``delayed[10][6]`` has no new cell within
+0.6 um, so a new neighbour is not the whole cause. Both are SDFHx1 flops of
+the LVT flavour, the master of the 84 new flops, and both pins are scan
+pins; the error comes only when a pass takes up such an untouched net near
+a marker, and a net routed from the first pass (try 5) passes. Run 15's
+database has 1,829 of its 292,216 connected signal pins without a stored
+access point, none of them these. Routing every net of each failing cell
+again costs a try of 40 minutes a pin, so the next run must find the cause
+first: one trial is new flops of a flavour that no start flop uses, so that
+they form pin-access classes of their own in the router.
 
 No try kept every other wire: the router's later passes take up nets near
 their markers, as in release 1.0.1's ECO (46 nets in runs 14 and 15). The
