@@ -226,7 +226,8 @@ env-floor-patch: env-floor-plan
 	    ERNE_FLOOR_SCAN_REPORT=$(CURDIR)/$(FLOOR)/scan_chains_$(FLOOR_VARIANT).rpt \
 	    ERNE_FLOOR_LEAF_FANOUT=16 ERNE_FLOOR_CHAIN_CAP=16 ERNE_FLOOR_PADDING=$(FLOOR_PADDING) \
 	    ERNE_FLOOR_ROUTE=$(FLOOR_ROUTE) ERNE_FLOOR_DIRTY=$(CURDIR)/$(FLOOR)/dirty_$(FLOOR_PATCH_VARIANT).txt \
-	    $(if $(FLOOR_STOP),ERNE_FLOOR_STOP=$(FLOOR_STOP)) && break; \
+	    $(if $(FLOOR_STOP),ERNE_FLOOR_STOP=$(FLOOR_STOP)) $(if $(FLOOR_FLOP_FLAVOUR),ERNE_FLOOR_FLOP_FLAVOUR=$(FLOOR_FLOP_FLAVOUR)) \
+	    && break; \
 	  grep -q 'ERROR DRT-1231' $(FLOOR_PATCH_LOG) || exit 1; \
 	  test $$try -lt 3 || exit 1; \
 	  sed -n 's/.*ERROR DRT-1231\] Pin \(.*\)\/[A-Za-z0-9_]* does not have access point.*/\1/p' $(FLOOR_PATCH_LOG) \

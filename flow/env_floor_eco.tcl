@@ -102,6 +102,11 @@ foreach entry $env_floor_flops {
   if {![regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> edge size flavour]} {
     utl::error FLW 1061 "new register $register of $master has no scan twin"
   }
+  # ERNE_FLOOR_FLOP_FLAVOUR sets another threshold flavour for the new
+  # flops (same footprint and pins), a trial of run 16 against DRT-1231
+  if {[info exists ::env(ERNE_FLOOR_FLOP_FLAVOUR)] && $::env(ERNE_FLOOR_FLOP_FLAVOUR) ne ""} {
+    set flavour $::env(ERNE_FLOOR_FLOP_FLAVOUR)
+  }
   set twin [$db findMaster SDF${edge}${size}_ASAP7_75t_${flavour}]
   if {$twin eq "NULL"} {
     utl::error FLW 1061 "no scan twin for $master"
