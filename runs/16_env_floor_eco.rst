@@ -8,7 +8,7 @@ Run 16: the envelope floor ECO on release 1.0.1's layout
 ==========================================================
 
 Run 16 is the first run of release 1.1's ECO (``make env-floor``, commits
-``db8da44`` to ``49ffe63``) in the main checkout of this machine. Its start
+``db8da44`` to ``09781c5``) in the main checkout of this machine. Its start
 is run 15's final database, built by ``make signoff`` from a clean clone of
 ``c48d6a0`` on this machine and copied into the work folder (``6_final.odb``
 of variant ``eco``, MD5 ``45c655d3ec4093cc35a99a7bcfee1e71``). The flow of
@@ -85,7 +85,7 @@ chain flop nearest the group's centre, in nearest-next order.
 ========
 
 The changed nets were routed over the other nets' own wires, the route of
-release 1.0.1's ECO (``ERNE_FLOOR_ROUTE = own``), in four tries at 10
+release 1.0.1's ECO (``ERNE_FLOOR_ROUTE = own``), in six tries at 10
 threads, as given in the following table. Each try's first pass visits the
 whole die.
 
@@ -108,6 +108,8 @@ Try  Patch and route                 Router's passes                   Outcome
 5    as 4, with ``correction_q[10]``  2,325, 654, stopped in the third  past ``correction_q[10]``, whose nets
      's signal nets routed again                                       were routed in the first pass, to the SE
                                                                        pin of ``delayed[10][6]``, as in try 3
+6    as 4, the new flops of the RVT  2,321, 652, stopped in the third  the SI pin of ``correction_q[10]`` again
+     flavour (``FLOOR_FLOP_FLAVOUR``)
 ===  ==============================  ================================  =========================================
 
 In tries 2 and 3 the error came in the third pass, the first that takes up
@@ -127,8 +129,11 @@ a marker, and a net routed from the first pass (try 5) passes. Run 15's
 database has 1,829 of its 292,216 connected signal pins without a stored
 access point, none of them these. Routing every net of each failing cell
 again costs a try of 40 minutes a pin, so the next run must find the cause
-first: one trial is new flops of a flavour that no start flop uses, so that
-they form pin-access classes of their own in the router.
+first. Try 6 made the new flops of a flavour that no start flop uses, so
+that they could not share a pin-access class with the failing flops, and it
+stopped on the same pin in the same pass, so that is not the cause either.
+Tries 5 and 6 were stopped by hand after their first failure, before their
+last try.
 
 No try kept every other wire: the router's later passes take up nets near
 their markers, as in release 1.0.1's ECO (46 nets in runs 14 and 15). The
