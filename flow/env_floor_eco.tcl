@@ -13,8 +13,10 @@
 # registers' D pins moved to their new cones; the gates left without a load
 # removed; the new cells placed near their cones with every start cell
 # locked; a new leaf buffer on the unit clock gate's tree for each group of
-# new flops; the new flops spliced into the nearest clk chains; only the
-# nets whose pins changed routed again.
+# new flops; the new flops spliced into the nearest clk chains; the route
+# (ERNE_FLOOR_ROUTE): every signal net again on the locked placement
+# (signal, make's default since runs/17), or only the nets whose pins
+# changed (own, held, held_then_own).
 #
 # ERNE_FLOOR_STOP = placed writes the placed database before routing.
 
@@ -805,6 +807,41 @@ if {[info exists ::env(ERNE_FLOOR_DIRTY)] && [file exists $::env(ERNE_FLOOR_DIRT
 }
 utl::info FLW 1088 "$dirty nets of cells without pin access in an earlier try are routed again too."
 
+set route_mode [expr {[info exists ::env(ERNE_FLOOR_ROUTE)] ? $::env(ERNE_FLOOR_ROUTE) : "own"}]
+if {$route_mode ni {own held held_then_own signal}} {
+  utl::error FLW 1083 "ERNE_FLOOR_ROUTE is $route_mode, not own, held, held_then_own or signal"
+}
+
+# The wires of every other routed net before the route, to count the nets
+# whose wires the route changed.
+set wires_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+    dict set wires_before [$net getName] [erne_wire_signature $net]
+  }
+}
+
+# ERNE_FLOOR_ROUTE = signal: every signal net is routed again on the locked
+# placement, over the guides of its last global route; the clock nets keep
+# their wires, apart from those whose pins changed. This is the route that
+# the ECO falls back to after the own route stopped on DRT-1231 in runs/16's
+# tries 2 to 6 (padding, the block's full pin access, the failing cell's
+# nets routed again, new flops of another threshold flavour). It breaks the
+# ECO's goal on nets routed again, which stays as it was set.
+set again {}
+if {$route_mode eq "signal"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" &&
+        ![dict exists $changed_nets [$net getName]]} {
+      lappend again $net
+    }
+  }
+  foreach net $again {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 1090 "[llength $again] other signal nets routed again (ERNE_FLOOR_ROUTE = signal)."
+}
+
 set taken 0
 dict for {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} {
@@ -816,12 +853,6 @@ utl::info FLW 1080 "[dict size $changed_nets] nets to route, $taken of them had 
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/env_floor_congestion.rpt
 
-set wires_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
-    dict set wires_before [$net getName] [erne_wire_signature $net]
-  }
-}
 # ERNE_FLOOR_ROUTE = own (the route of release 1.0.1's ECO): the router
 # reads every other net's wires as its own routing, routes the changed nets
 # in its first passes and may move a wire near a marker in later ones.
@@ -895,12 +926,8 @@ proc erne_give_back {entry} {
 # ERNE_FLOOR_ROUTE = held_then_own: the held route, written as
 # env_floor_held.odb, then a route over the nets' own wires, which mends
 # the spacing misses that the held route leaves next to the held wires.
-set route_mode [expr {[info exists ::env(ERNE_FLOOR_ROUTE)] ? $::env(ERNE_FLOOR_ROUTE) : "own"}]
-if {$route_mode ni {own held held_then_own}} {
-  utl::error FLW 1083 "ERNE_FLOOR_ROUTE is $route_mode, not own, held or held_then_own"
-}
 set held {}
-if {$route_mode ne "own"} {
+if {$route_mode in {held held_then_own}} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $changed_nets [$net getName]]} {
       lappend held [erne_hold_wire $net]
