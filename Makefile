@@ -239,10 +239,18 @@ env-floor-patch: env-floor-plan
 	$(if $(FLOOR_STOP),,$(ORFS) FLOW_VARIANT=$(FLOOR_PATCH_VARIANT) do-6_report)
 
 # The repair round of release 1.0.1 (flow/eco.tcl) on the extracted
-# patched layout, then ORFS's final report and GDS of the variant env_floor
+# patched layout, then ORFS's final report and GDS of the variant env_floor.
+# Its route over the other nets' wires stopped on DRT-1231 (runs/17), so
+# every signal net is routed again after the repairs (ERNE_ECO_ROUTE =
+# signal). The margins are release 1.0.1's: with 15 and 10 ps the repair
+# stopped on RSZ-0074 (runs/17).
+FLOOR_ECO_SETUP_MARGIN ?= 10
+FLOOR_ECO_HOLD_MARGIN  ?= 5
+
 env-floor: env-floor-patch
 	$(ORFS) FLOW_VARIANT=$(FLOOR_PATCH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ERNE_ECO_RESULTS=$(CURDIR)/$(FLOOR_RESULTS) ERNE_ECO_PIN_ACCESS=full
+	  ERNE_ECO_RESULTS=$(CURDIR)/$(FLOOR_RESULTS) ERNE_ECO_PIN_ACCESS=full ERNE_ECO_ROUTE=signal \
+	  ERNE_ECO_SETUP_MARGIN=$(FLOOR_ECO_SETUP_MARGIN) ERNE_ECO_HOLD_MARGIN=$(FLOOR_ECO_HOLD_MARGIN)
 	$(ORFS) FLOW_VARIANT=$(FLOOR_VARIANT) do-6_report do-gds
 
 # The [frozen] exceptions of the ECO's sign-off, from the patch's report

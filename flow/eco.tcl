@@ -406,6 +406,22 @@ foreach net [$block getNets] {
 odb::dbDatabase_destroy $base_db
 utl::info FLW 1050 "$restored nets given back the base's wires."
 
+# Off by default, and so in release 1.0.1's flow. The envelope floor ECO
+# sets ERNE_ECO_ROUTE = signal: the route of the repaired nets over the
+# other nets' wires stopped on a start pin without an access point
+# (DRT-1231, runs/17) as in runs/16, so every other signal net is routed
+# again too, on the locked placement; the clock nets keep their wires.
+set again {}
+if {[dict size $nets] > 0 && [info exists ::env(ERNE_ECO_ROUTE)] && $::env(ERNE_ECO_ROUTE) eq "signal"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" &&
+        ![dict exists $nets [$net getName]]} {
+      lappend again $net
+    }
+  }
+  utl::info FLW 1052 "[llength $again] other signal nets routed again (ERNE_ECO_ROUTE = signal)."
+}
+
 set taken 0
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
@@ -462,6 +478,9 @@ if {[dict size $nets] > 0} {
     if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
       dict set wires_before [$net getName] [erne_wire_signature $net]
     }
+  }
+  foreach net $again {
+    odb::dbWire_destroy [$net getWire]
   }
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
