@@ -293,7 +293,7 @@ env-floor-fault-cone:
 	  ERNE_FLOOR_PLAN=$(CURDIR)/$(FLOOR)/fault_plan.tcl \
 	  ERNE_FLOOR_RESULTS=$(CURDIR)/$(WORK)/results/asap7/erne_pbr/env_floor_fault \
 	  ERNE_FLOOR_SCAN_REPORT=$(CURDIR)/$(FLOOR)/scan_chains_fault.rpt \
-	  ERNE_FLOOR_LEAF_FANOUT=16 ERNE_FLOOR_CHAIN_CAP=16 ERNE_FLOOR_STOP=placed
+	  ERNE_FLOOR_LEAF_FANOUT=16 ERNE_FLOOR_CHAIN_CAP=16 ERNE_FLOOR_PADDING=$(FLOOR_PADDING) ERNE_FLOOR_STOP=placed
 	mkdir -p $(FLOOR_RESULTS)
 	cp $(WORK)/results/asap7/erne_pbr/env_floor_fault/env_floor_placed.odb $(FLOOR_ODB)
 
