@@ -191,7 +191,8 @@ part in it, against the specification and the patched RTL. The findings of
 both readings are given in the following table. Entries 1 to 5 come from the
 plan's review and entries 6 to 10 from the reading of the patch. Where the
 cover is the ECO on the database or its sign-off configuration, the entry
-says how far run 16 (``runs/16_env_floor_eco.rst``) took it.
+says how far runs 16 and 17 (``runs/16_env_floor_eco.rst``,
+``runs/17_env_floor_signal_route.rst``) took it.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +213,10 @@ says how far run 16 (``runs/16_env_floor_eco.rst``) took it.
      - the ECO's log (slack after each round) and sign-off timing of the ECO
        configuration; run 16's first try read setup -93.2 ps and hold -21.9 ps
        on the extracted patched layout, and its repair round reached +10.3 ps
-       and +5.1 ps before its route, which was stopped for another cause; the
-       repair round has not yet run to a final layout
+       and +5.1 ps before its route, which was stopped for another cause; in
+       run 17 the repair round read -21.8 ps and -8.5 ps, reached +10.4 ps
+       and +5.3 ps, and the final layout passed sign-off ``slack`` (setup
+       +6.8 ps at SS, hold +5.2 ps at FF)
    * - 2
      - A scale with one register stage more than the floor lets a commit one
        cycle before an output block start load a new floor with the old scale
@@ -234,8 +237,8 @@ says how far run 16 (``runs/16_env_floor_eco.rst``) took it.
        compares the final netlist with it and runs the bench on it
      - sign-off ``rtl``, ``equiv`` and ``gatesim`` of the ECO configuration;
        ``design`` and ``bench`` pass on the patched copy (run 16, and CI's
-       lane ``ci-floor``); the checks of the final netlist have not yet run
-       on a final layout
+       lane ``ci-floor``); on run 17's final layout ``rtl``, ``equiv`` and
+       ``gatesim`` passed
    * - 4
      - New registers hung on an existing leaf of the clock tree raise its load
        and delay every sink on it, the launching register of the envelope
@@ -246,8 +249,9 @@ says how far run 16 (``runs/16_env_floor_eco.rst``) took it.
        existing sinks of the affected branches is compared with release
        1.0.1
      - the ECO record's latency comparison (``make env-floor-latency``) and
-       sign-off ``clocks``; the patch of run 16 made six leaf buffers on three
-       branches, and the comparison has not yet run on a final layout
+       sign-off ``clocks``; six leaf buffers on three branches; on run 17's
+       layout the existing sinks of those branches see the clock up to
+       12.1 ps later at SS and 9.6 ps at FF, and ``clocks`` passed
    * - 5
      - The live register's fan-in comes from the APB bridge, whose nearest
        scan chain can be the ``pclk`` one, so a ``clk`` register would join a
@@ -255,8 +259,8 @@ says how far run 16 (``runs/16_env_floor_eco.rst``) took it.
      - low
      - new registers join only the 15 ``clk`` chains
      - the patch joins only chains 0 to 14 (``FLW-1076``: eight chains in
-       run 16); the layout check and the scan shift through every chain have
-       not yet run on a final layout
+       run 16); on run 17's layout the layout check and the scan shift
+       through all 16 chains passed
    * - 6
      - The plan's size of 48 to 60 flip-flops and about 200 cells is too
        small: the floor needs seven 12-bit registers (84 flip-flops), since
@@ -268,7 +272,8 @@ says how far run 16 (``runs/16_env_floor_eco.rst``) took it.
        the patch's own count
      - the ECO's list of cells added (554 in run 16: 84 flops, 464 cone
        cells, 6 leaf buffers) and the goals of sign-off ``frozen``, set from
-       that count; ``frozen`` has not yet run on a final layout
+       that count; on run 17's layout ``frozen`` passed with 573 cells added,
+       114 removed and none moved
    * - 7
      - Joining the nearest chain and adding at most about 16 cells to a chain
        cannot both hold: the partners of the new output-unit registers lie
@@ -278,7 +283,7 @@ says how far run 16 (``runs/16_env_floor_eco.rst``) took it.
        the rest go to the next-nearest ``clk`` chain
      - the ECO's chain report: in run 16 chains 7, 8 and 14 took 16 new flops
        each, chain 10 14, chain 11 12, chain 5 7, chain 12 2 and chain 6 1;
-       the scan shift has not yet run on a final layout
+       the scan shift passed on run 17's layout
    * - 8
      - One new leaf buffer for 60 new output-unit registers would carry about
        2.3 times the largest leaf of the tree (4 to 26 sinks, median 18),
@@ -287,8 +292,8 @@ says how far run 16 (``runs/16_env_floor_eco.rst``) took it.
      - several new leaf buffers within the tree's fanout range, at least three
        in the output unit and one in the register file
      - the ECO record's sinks for each new leaf (four of 15 flops in the
-       output unit, two of 12 in the register file, run 16); latency, sign-off
-       ``clocks`` and hold at FF have not yet run on a final layout
+       output unit, two of 12 in the register file, run 16); on run 17's
+       layout ``clocks`` and hold at FF (+5.2 ps) passed
    * - 9
      - The specification said that ``env_data`` with ``env_valid`` low is
        that of release 1.0, but ``env_data`` holds the last envelope word,

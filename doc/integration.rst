@@ -383,20 +383,24 @@ views:
 
 Release 1.1 adds the envelope floor as a functional ECO on the routed
 layout of release 1.0.1 (the project's README, section 9). It is not signed
-off, and no view of it is handed off yet; the figures above are release
-1.0.1's. The ECO keeps the outline, the pins and their order, the placement
-of every cell of release 1.0.1 and its clock tree, with new cells added
-beside them, so integration takes the following again when release 1.1 is
-handed off:
+off: its layout passes every check of its sign-off configuration but the
+ECO's goal on nets routed again, and its views were written and passed
+their QA (79 of 79) in run 17 (``runs/17_env_floor_signal_route.rst``). The
+figures above are release 1.0.1's. The ECO keeps the outline, the pins and
+their order, the placement of every cell of release 1.0.1 and its clock
+tree, with new cells added beside them; its route routed every signal net
+again. Integration takes the following again when release 1.1 is handed
+off:
 
 * the netlist, the SPEF, the GDS and the routed DEF, which all change;
-* the timing models, if any arc at a port moved: the new cells change loads
-  and wires near the envelope stage and the register file, and the output
-  registers of ``env_data`` are not part of the change;
-* the abstract only if it differs from release 1.0.1's, which ``make
-  env-floor-views`` checks byte for byte, since the pins, the outline and the
-  occupied layers stay;
+* the timing models: the new route changed wires across the block, and the
+  models of run 17 differ from release 1.0.1's at every corner (855 lines
+  of each file, by ``diff``); the worst setup slack of ``func`` at SS is
+  6.8 ps and the worst hold at FF 5.2 ps inside the block, against 7.3 and
+  8.0 ps in release 1.0.1;
 * the register map: 0x034 is ``ENV_FLOOR`` and no longer answers with
   ``apb_pslverr`` (``doc/interface.rst``).
 
-The constraints, the PLL's views and the bump plan do not change.
+The abstract is byte for byte release 1.0.1's (``make env-floor-views``), so
+the top's floorplan and pin access stay. The constraints, the PLL's views
+and the bump plan do not change.
