@@ -191,7 +191,7 @@ FLOOR_ODB      := $(FLOOR_RESULTS)/6_final.odb
 FLOOR_START    := $(FINAL_ODB)
 
 # The route of the ECO: signal (every signal net routed again on the locked
-# placement, the clock nets' wires kept apart from the changed ones; runs/17),
+# placement, the clock nets' wires kept as the router's start; runs/17),
 # own (only the changed nets, over the other nets' own wires, the route of
 # release 1.0.1's ECO, which stopped on DRT-1231 in runs/16) or held (the
 # other nets held as special wires)

@@ -410,7 +410,8 @@ utl::info FLW 1050 "$restored nets given back the base's wires."
 # sets ERNE_ECO_ROUTE = signal: the route of the repaired nets over the
 # other nets' wires stopped on a start pin without an access point
 # (DRT-1231, runs/17) as in runs/16, so every other signal net is routed
-# again too, on the locked placement; the clock nets keep their wires.
+# again too, on the locked placement; the clock nets keep their wires as
+# the router's start.
 set again {}
 if {[dict size $nets] > 0 && [info exists ::env(ERNE_ECO_ROUTE)] && $::env(ERNE_ECO_ROUTE) eq "signal"} {
   foreach net [$block getNets] {

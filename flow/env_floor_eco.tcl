@@ -823,7 +823,8 @@ foreach net [$block getNets] {
 
 # ERNE_FLOOR_ROUTE = signal: every signal net is routed again on the locked
 # placement, over the guides of its last global route; the clock nets keep
-# their wires, apart from those whose pins changed. This is the route that
+# their wires as the router's start, apart from those whose pins changed
+# (the router may still move one near a marker). This is the route that
 # the ECO falls back to after the own route stopped on DRT-1231 in runs/16's
 # tries 2 to 6 (padding, the block's full pin access, the failing cell's
 # nets routed again, new flops of another threshold flavour). It breaks the

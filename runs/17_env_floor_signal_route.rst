@@ -29,9 +29,14 @@ of another threshold flavour. Those are the three well-founded attempts
 that the ECO's route asks for before its fall-back, so run 17 takes that
 fall-back: every signal net is routed again on the locked placement
 (``FLOOR_ROUTE = signal``, now make's default). The clock nets keep their
-wires, apart from the branches whose pins changed; every net keeps the
-guides of its last global route, and the nets whose pins changed get new
-ones from ``global_route -end_incremental``::
+wires as the router's start, apart from the branches whose pins changed;
+every net keeps the guides of its last global route, and the nets whose
+pins changed get new ones from ``global_route -end_incremental``. The
+router may still move a clock wire near a marker: on the final layout 537
+of the 564 clock nets have the wires of run 15 and 27 do not, the three
+branches with new leaves and 24 others, the ``clk`` and ``clk_regs``
+trunks among them (a comparison of the two databases' wire shapes in an
+OpenROAD session, ``/tmp`` script, not committed)::
 
     [INFO FLW-1077] patch before the route: 554 cells added (84 flops, 464 cone cells, 6 leaf buffers), 114 removed, 0 start cells moved, 782 nets with new pins or new, 114 nets removed.
     [INFO FLW-1090] 82138 other signal nets routed again (ERNE_FLOOR_ROUTE = signal).
