@@ -200,6 +200,15 @@ FLOOR_ROUTE    ?= signal
 # Free sites left and right of each new cell
 FLOOR_PADDING  ?= 2
 
+# FLOOR_GUARD = m2 (off by default): the own route and the repair round's
+# route also route again every other net whose wire ends on a pin's M2
+# shape apart from the pin's access point, across a grid line, where
+# runs/16 and 17 stopped on DRT-1231 (scripts/pin_contacts_lib.tcl,
+# runs/18). FLOOR_ECO_ROUTE is the repair round's route: signal, or own
+# for only the repaired nets over the other wires.
+FLOOR_GUARD    ?=
+FLOOR_ECO_ROUTE ?= signal
+
 .PHONY: env-floor-plan env-floor-patch env-floor env-floor-signoff env-floor-checks env-floor-frozen env-floor-fault-cone
 
 env-floor-plan: env-floor-synth
@@ -229,6 +238,7 @@ env-floor-patch: env-floor-plan
 	    ERNE_FLOOR_LEAF_FANOUT=16 ERNE_FLOOR_CHAIN_CAP=16 ERNE_FLOOR_PADDING=$(FLOOR_PADDING) \
 	    ERNE_FLOOR_ROUTE=$(FLOOR_ROUTE) ERNE_FLOOR_DIRTY=$(CURDIR)/$(FLOOR)/dirty_$(FLOOR_PATCH_VARIANT).txt \
 	    $(if $(FLOOR_STOP),ERNE_FLOOR_STOP=$(FLOOR_STOP)) $(if $(FLOOR_FLOP_FLAVOUR),ERNE_FLOOR_FLOP_FLAVOUR=$(FLOOR_FLOP_FLAVOUR)) \
+	    $(if $(FLOOR_GUARD),ERNE_FLOOR_GUARD=$(FLOOR_GUARD)) \
 	    && break; \
 	  grep -q 'ERROR DRT-1231' $(FLOOR_PATCH_LOG) || exit 1; \
 	  test $$try -lt 3 || exit 1; \
@@ -249,8 +259,9 @@ FLOOR_ECO_HOLD_MARGIN  ?= 5
 
 env-floor: env-floor-patch
 	$(ORFS) FLOW_VARIANT=$(FLOOR_PATCH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ERNE_ECO_RESULTS=$(CURDIR)/$(FLOOR_RESULTS) ERNE_ECO_PIN_ACCESS=full ERNE_ECO_ROUTE=signal \
-	  ERNE_ECO_SETUP_MARGIN=$(FLOOR_ECO_SETUP_MARGIN) ERNE_ECO_HOLD_MARGIN=$(FLOOR_ECO_HOLD_MARGIN)
+	  ERNE_ECO_RESULTS=$(CURDIR)/$(FLOOR_RESULTS) ERNE_ECO_PIN_ACCESS=full ERNE_ECO_ROUTE=$(FLOOR_ECO_ROUTE) \
+	  ERNE_ECO_SETUP_MARGIN=$(FLOOR_ECO_SETUP_MARGIN) ERNE_ECO_HOLD_MARGIN=$(FLOOR_ECO_HOLD_MARGIN) \
+	  $(if $(FLOOR_GUARD),ERNE_ECO_GUARD=$(FLOOR_GUARD))
 	$(ORFS) FLOW_VARIANT=$(FLOOR_VARIANT) do-6_report do-gds
 
 # The [frozen] exceptions of the ECO's sign-off, from the patch's report
@@ -348,6 +359,26 @@ env-floor-picture:
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/layout_dump.tcl
 	$(PYTHON_EXE) scripts/eco_picture.py $(FLOOR_RECORD)/start.tsv $(FLOOR_RECORD)/final.tsv \
 	  $(OUT)/env_floor_changes.png --title "release 1.1: changed cells"
+
+# Pins that a net's wire touches apart from the pin's preferred access
+# point, across a global-routing grid line: where an incremental route can
+# stop on DRT-1231 (scripts/pin_contacts.tcl). CONTACTS_ODB is release
+# 1.0.1's layout unless set; CONTACTS_PIN_ACCESS = 1 computes the pin
+# access first, as the ECO's route does, for an ODB written before a route.
+CONTACTS_ODB        ?= $(FLOOR_START)
+CONTACTS_PIN_ACCESS ?= 0
+CONTACTS_TAG        ?= start
+CONTACTS_OUT        := $(FLOOR_RECORD)/contacts_$(CONTACTS_TAG)
+
+.PHONY: pin-contacts
+
+pin-contacts:
+	mkdir -p $(FLOOR_RECORD)
+	CONTACTS_ODB=$(CONTACTS_ODB) CONTACTS_PIN_ACCESS=$(CONTACTS_PIN_ACCESS) CONTACTS_LAYERS=M2-M7 \
+	  CONTACTS_THREADS=$(NUM_CORES) CONTACTS_REPORT=$(CONTACTS_OUT).rpt CONTACTS_NETS=$(CONTACTS_OUT)_nets.txt \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/pin_contacts.tcl > $(CONTACTS_OUT).log 2>&1 \
+	  || { tail -5 $(CONTACTS_OUT).log; exit 1; }
+	grep 'FLW-1100' $(CONTACTS_OUT).log || { tail -5 $(CONTACTS_OUT).log; exit 1; }
 
 # The hand-off views of release 1.1 and their QA, from the ECO's layout,
 # and the abstract compared with release 1.0.1's, which must be equal

@@ -10,6 +10,7 @@
 # The committed constraints with the tree built, as sign-off reads them.
 # ORFS's 6_final.sdc, read in a first try, showed 78 ps more setup slack
 # than sign-off and hold misses that sign-off does not see.
+set erne_repo [file normalize [file join [file dirname [info script]] ..]]
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -491,10 +492,38 @@ if {[dict size $nets] > 0} {
   # sets ERNE_ECO_PIN_ACCESS = full: the router's own pin access on a
   # patched block left pins of start cells next to new cells without an
   # access point (DRT-1231, run 16), while a full pin access found one.
-  if {[info exists ::env(ERNE_ECO_PIN_ACCESS)] && $::env(ERNE_ECO_PIN_ACCESS) eq "full"} {
+  set full_access [expr {[info exists ::env(ERNE_ECO_PIN_ACCESS)] && $::env(ERNE_ECO_PIN_ACCESS) eq "full"}]
+  if {$full_access} {
     pin_access
     lappend route_args -no_pin_access
     utl::info FLW 1051 "pin access computed for the whole block; the router reads it from the database."
+  }
+  # Off by default, and so in release 1.0.1's flow: ERNE_ECO_GUARD = m2
+  # routes again every other net whose wire ends on a pin's M2 shape apart
+  # from the pin's access point, across a grid line, where the route can
+  # stop on DRT-1231 (scripts/pin_contacts_lib.tcl, runs/18).
+  if {[info exists ::env(ERNE_ECO_GUARD)] && $::env(ERNE_ECO_GUARD) ne ""} {
+    if {$::env(ERNE_ECO_GUARD) ne "m2"} {
+      utl::error FLW 1055 "ERNE_ECO_GUARD is $::env(ERNE_ECO_GUARD), not m2"
+    }
+    if {!$full_access} {
+      utl::error FLW 1056 "ERNE_ECO_GUARD needs the full pin access (ERNE_ECO_PIN_ACCESS = full)"
+    }
+    source [file join $erne_repo scripts pin_contacts_lib.tcl]
+    lassign [erne_contact_pins $block] listed touched
+    set guarded {}
+    foreach entry $listed {
+      lassign $entry name pin master access on apart on_m2
+      if {!$on_m2 || [dict exists $nets $name] || [dict exists $guarded $name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set guarded $name 1
+      }
+    }
+    utl::info FLW 1057 "[dict size $guarded] other nets routed again for wire ends on M2 apart from their access point ($touched pins touched, [llength $listed] listed)."
   }
   detailed_route {*}$route_args
 

@@ -20,6 +20,7 @@
 #
 # ERNE_FLOOR_STOP = placed writes the placed database before routing.
 
+set erne_repo [file normalize [file join [file dirname [info script]] ..]]
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -944,10 +945,43 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/env_floor_route_drc.rpt -ve
 # third pass), while a full pin access of the same placement found one for
 # each. The pin access is therefore computed for the whole block first and
 # the router reads it from the database (-no_pin_access).
-if {![info exists ::env(ERNE_FLOOR_PIN_ACCESS)] || $::env(ERNE_FLOOR_PIN_ACCESS) eq "full"} {
+set full_access [expr {![info exists ::env(ERNE_FLOOR_PIN_ACCESS)] || $::env(ERNE_FLOOR_PIN_ACCESS) eq "full"}]
+if {$full_access} {
   pin_access
   lappend route_args -no_pin_access
   utl::info FLW 1089 "pin access computed for the whole block; the router reads it from the database."
+}
+
+# ERNE_FLOOR_GUARD = m2 (off by default): the pins that stopped the own
+# route on DRT-1231 (runs 16 and 17) each had a wire end of their net on
+# the pin's M2 shape with a global-routing grid line between it and the
+# pin's access point, so that a worker box could hold the wire end and no
+# access point (runs/18). Every other net with such a pin
+# (scripts/pin_contacts_lib.tcl) is routed again with the changed nets.
+set guarded {}
+if {[info exists ::env(ERNE_FLOOR_GUARD)] && $::env(ERNE_FLOOR_GUARD) ne ""} {
+  if {$::env(ERNE_FLOOR_GUARD) ne "m2"} {
+    utl::error FLW 1091 "ERNE_FLOOR_GUARD is $::env(ERNE_FLOOR_GUARD), not m2"
+  }
+  if {!$full_access} {
+    utl::error FLW 1092 "ERNE_FLOOR_GUARD needs the full pin access (ERNE_FLOOR_PIN_ACCESS = full)"
+  }
+  source [file join $erne_repo scripts pin_contacts_lib.tcl]
+  lassign [erne_contact_pins $block] listed touched
+  set guard_pins 0
+  foreach entry $listed {
+    lassign $entry name pin master access on apart on_m2
+    if {!$on_m2 || [dict exists $changed_nets $name]} {
+      continue
+    }
+    incr guard_pins
+    set net [$block findNet $name]
+    if {![dict exists $guarded $name] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set guarded $name 1
+    }
+  }
+  utl::info FLW 1093 "[dict size $guarded] other nets routed again for $guard_pins pins touched on M2 apart from their access point ($touched pins touched, [llength $listed] listed)."
 }
 detailed_route {*}$route_args
 foreach entry $held {
