@@ -190,24 +190,25 @@ FLOOR_REPORTS  := $(WORK)/reports/asap7/erne_pbr/$(FLOOR_VARIANT)
 FLOOR_ODB      := $(FLOOR_RESULTS)/6_final.odb
 FLOOR_START    := $(FINAL_ODB)
 
-# The route of the ECO: signal (every signal net routed again on the locked
-# placement, the clock nets' wires kept as the router's start; runs/17),
-# own (only the changed nets, over the other nets' own wires, the route of
-# release 1.0.1's ECO, which stopped on DRT-1231 in runs/16) or held (the
-# other nets held as special wires)
-FLOOR_ROUTE    ?= signal
+# The route of the ECO: own (the changed nets over the other nets' own
+# wires, the route of release 1.0.1's ECO; make's default since runs/19),
+# signal (every signal net routed again on the locked placement, the clock
+# nets' wires kept as the router's start; runs/17) or held (the other nets
+# held as special wires)
+FLOOR_ROUTE    ?= own
 
 # Free sites left and right of each new cell
 FLOOR_PADDING  ?= 2
 
-# FLOOR_GUARD = m2 (off by default): the own route and the repair round's
-# route also route again every other net whose wire ends on a pin's M2
-# shape apart from the pin's access point, across a grid line, where
-# runs/16 and 17 stopped on DRT-1231 (scripts/pin_contacts_lib.tcl,
-# runs/18). FLOOR_ECO_ROUTE is the repair round's route: signal, or own
-# for only the repaired nets over the other wires.
-FLOOR_GUARD    ?=
-FLOOR_ECO_ROUTE ?= signal
+# FLOOR_GUARD = m2 (make's default since runs/19; empty turns it off): the
+# own route and the repair round's route also route again every other net
+# whose wire ends on a pin's M2 shape apart from the pin's access point,
+# across a grid line, where runs/16 and 17 stopped on DRT-1231
+# (scripts/pin_contacts_lib.tcl, runs/18). FLOOR_ECO_ROUTE is the repair
+# round's route: own (only the repaired nets over the other wires) or
+# signal (runs/17).
+FLOOR_GUARD    ?= m2
+FLOOR_ECO_ROUTE ?= own
 
 .PHONY: env-floor-plan env-floor-patch env-floor env-floor-signoff env-floor-checks env-floor-frozen env-floor-fault-cone
 
@@ -250,10 +251,10 @@ env-floor-patch: env-floor-plan
 
 # The repair round of release 1.0.1 (flow/eco.tcl) on the extracted
 # patched layout, then ORFS's final report and GDS of the variant env_floor.
-# Its route over the other nets' wires stopped on DRT-1231 (runs/17), so
-# every signal net is routed again after the repairs (ERNE_ECO_ROUTE =
-# signal). The margins are release 1.0.1's: with 15 and 10 ps the repair
-# stopped on RSZ-0074 (runs/17).
+# Its route takes the repaired nets over the other nets' wires, with the
+# guard (FLOOR_ECO_ROUTE, FLOOR_GUARD; runs/19); without the guard it
+# stopped on DRT-1231 (runs/17). The margins are release 1.0.1's: with 15
+# and 10 ps the repair stopped on RSZ-0074 (runs/17).
 FLOOR_ECO_SETUP_MARGIN ?= 10
 FLOOR_ECO_HOLD_MARGIN  ?= 5
 

@@ -14,9 +14,10 @@
 # removed; the new cells placed near their cones with every start cell
 # locked; a new leaf buffer on the unit clock gate's tree for each group of
 # new flops; the new flops spliced into the nearest clk chains; the route
-# (ERNE_FLOOR_ROUTE): every signal net again on the locked placement
-# (signal, make's default since runs/17), or only the nets whose pins
-# changed (own, held, held_then_own).
+# (ERNE_FLOOR_ROUTE): only the nets whose pins changed, over the other
+# nets' wires (own, make's default since runs/19, with ERNE_FLOOR_GUARD;
+# held, held_then_own), or every signal net again on the locked placement
+# (signal, runs/17).
 #
 # ERNE_FLOOR_STOP = placed writes the placed database before routing.
 

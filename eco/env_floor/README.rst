@@ -50,12 +50,14 @@ Target                      What it does
                             (``scripts/env_floor_plan.py``), and writes the cones to copy, the
                             changed points and the nets of the start database that the cones reuse
 ``env-floor-patch``         release 1.0.1's routed database (built first if missing), patched,
-                            placed, clocked, stitched and routed (``flow/env_floor_eco.tcl``; every
-                            signal net again, ``FLOOR_ROUTE = signal``, runs/17), then ORFS's final
-                            report, which extracts it
-``env-floor``               the repair round of release 1.0.1 (``flow/eco.tcl``, every signal net
-                            routed again, ``ERNE_ECO_ROUTE = signal``) on the extracted layout, then
-                            ORFS's final report and GDS of the variant ``env_floor``
+                            placed, clocked, stitched and routed (``flow/env_floor_eco.tcl``; the
+                            changed nets over the other wires, with the nets whose wires end on a
+                            pin's M2 bar apart from its access point, ``FLOOR_ROUTE = own``,
+                            ``FLOOR_GUARD = m2``, runs/19), then ORFS's final report, which extracts it
+``env-floor``               the repair round of release 1.0.1 (``flow/eco.tcl``, the repaired nets
+                            over the other wires with the same guard, ``FLOOR_ECO_ROUTE = own``) on
+                            the extracted layout, then ORFS's final report and GDS of the variant
+                            ``env_floor``
 ``env-floor-signoff``       ``env-floor``, the own checks of release 1.0 on the ECO's layout and
                             ``signoff run signoff/erne_pbr_env_floor.toml``
 ``env-floor-views``         the hand-off views of release 1.1 and their QA, and the abstract compared
