@@ -35,6 +35,7 @@ Run  Stage reached               Taps       WNS (ps)  TNS (ns)   Hold    Overflo
 16   1.1 ECO, patch and route    12         -93.2     n/a        -21.9   n/a       n/a    n/a
 17   1.1 ECO, full signal route  12         +6.8      0          +5.2    0         0      83,050
 18   make signoff, clean clone   12         +8.8      0          +7.7    0         0      82,591
+19   1.1 ECO, guarded own route  12         +1.0      0          +7.1    0         0      83,050
 ===  ==========================  =========  ========  =========  ======  ========  =====  ===========
 
 Records: ``01_first_synthesis.rst``, ``02_placement_16_taps.rst``,
@@ -49,14 +50,16 @@ and run (``12_release.rst``), ``13_other_machine.rst``, ``14_eco_route.rst``,
 ``16_env_floor_eco.rst``, release 1.1's ECO as far as its route, and
 ``17_env_floor_signal_route.rst``, release 1.1's layout with every signal
 net routed again, and ``18_clean_rebuild.rst``, release 1.0.1 rebuilt from a
-clean clone once more, with the cause of the route's ``DRT-1231`` stops. The TNS of run 04 is the start-point total of the
+clean clone once more, with the cause of the route's ``DRT-1231`` stops,
+and ``19_env_floor_guarded_route.rst``, release 1.1's layout routed over
+the other wires with the guard against those stops. The TNS of run 04 is the start-point total of the
 repair's log; that of run 06 the endpoint total after the tree's repair, and
 its DRC count the router's after its first pass. The figures of runs 07, 08, 11, 12, 13 and 15
 are those of sign-off after the ECO stage (run 13's DRC count is sign-off's
 ``routing`` and ``drc`` markers, 23 and 10, as reported from its machine);
 run 14's are those of sign-off's ``routing`` and ``drc`` after its ECO; the steps before it are in their
 records. Run 16's slack is that of the first try's patched layout as its
-repair round read it (``FLW-1044``, ORFS's extraction), before any repair. The figures of runs 17 and 18
+repair round read it (``FLW-1044``, ORFS's extraction), before any repair. The figures of runs 17 to 19
 are sign-off's on the final layout (hold at FF). Run 10's are those of the repair after global routing, on the
 global route's parasitics. Run 08 is ``make signoff`` from a clean clone and repeated run 07's
 figures; run 12 repeated run 11's layout with the same checksums, in one

@@ -30,12 +30,12 @@ erne_pbr_env_floor,core_area_um2,43731.4
 erne_pbr_env_floor,die_area_um2,46000.9
 erne_pbr_env_floor,excepted_endpoints,3758
 erne_pbr_env_floor,exceptions,28
-erne_pbr_env_floor,hold_slack_ns,0.005179
+erne_pbr_env_floor,hold_slack_ns,0.007078
 erne_pbr_env_floor,max_delays_ns,10.889
 erne_pbr_env_floor,output_latency_difference,0
 erne_pbr_env_floor,period_ns,0.889
-erne_pbr_env_floor,power_mw,141.572
-erne_pbr_env_floor,setup_slack_ns,0.006844
+erne_pbr_env_floor,power_mw,141.594
+erne_pbr_env_floor,setup_slack_ns,0.001026
 erne_pbr_env_floor,synth_cells,80665
 erne_pbr_env_floor,timed_endpoints,31206
-erne_pbr_env_floor,wire_length_um,481030
+erne_pbr_env_floor,wire_length_um,482424
