@@ -43,8 +43,10 @@ The router's passes read 6,008, 1,054, 726, 82 and 0 violations in 25 min
 45 s at 14 threads (peak 36.5 GB), with no ``DRT-1231``: the route that
 stopped in five tries of run 16 ended. The 938 nets with changed wires are
 counted against every net that kept its wires before the route, the 944
-guarded nets among them, so the router changed at most a few nets beyond
-those the guard took up; the log names the first twenty only.
+guarded nets among them; the log names the first twenty only, so how many
+of them are guarded nets and how many others the router took up near its
+markers is not known. The count of nets routed again in all is sign-off's
+(section 3).
 
 2. Repair round
 ===============
