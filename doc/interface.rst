@@ -136,14 +136,17 @@ Address    Name             Access  Reset           Fields
 0x018      ``OUT_MODULUS``  RW      0x0000249F      [15:0] output accumulator modulus
 0x01C      ``ENV_SCALE``    RW      0x0000136E      [15:0] envelope scale
 0x020      ``PLL_CONFIG``   RW      0x00000000      [7:0] PLL configuration
-0x024      ``COMMIT``       WO      0x00000000      [0] GO: 1 copies the live set into the committed set
+0x024      ``COMMIT``       WO      0x00000000      [0] GO: 1 copies the live set into the committed set;
+                                                    reads 0
 0x028      ``STATUS``       RO/W1C  0x00000000      [0] COMMIT_PENDING (RO), [1] PLL_LOCK (RO),
-                                                    [2] UNDERRUN (W1C), [3] OUTPUT_ACTIVE (RO)
+                                                    [2] UNDERRUN (W1C), [3] OUTPUT_ACTIVE (RO): high
+                                                    from a stream's first sample until the output
+                                                    goes idle, underrun waits included
 0x02C      ``BLOCKS_DONE``  RO      0x00000000      [15:0] blocks whose passes have ended, modulo 2^16
 0x030      ``LAST_RESULT``  RO      0x00000000      [2:0] passes run, not counting a copy pass,
                                                     [3] COPY, [6:4] accepted pass (0 for the copy),
-                                                    [15:8] corrected flags of the last pass run,
-                                                    saturating at 255
+                                                    [15:8] corrected flags of the last pass run
+                                                    (pass 1's after a copy pass), saturating at 255
 0x034      ``ENV_FLOOR``    RW      0x00000000      [11:0] envelope floor code (added in 1.1)
 0x040 +4j  ``COEFF_j``      RW      see below       [15:0] re-filter tap h[j], signed Q2.14,
                                                     j = 0 to 9

@@ -68,9 +68,10 @@ The input half of a block is released when the last pass or the copy pass of
 the block has ended. The working buffer that was not accepted is released at
 the same time. The accepted buffer is released when its last sample has been
 read by the output unit. A block enters the pass engine only when two working
-buffers are free, so a block never waits between its passes for a buffer. At
-any time at most one buffer is being output, one is ready and two are used by
-the passes, so four buffers are enough.
+buffers are free, so a block never waits between its passes for a buffer, and
+four buffers suffice. With input faster than the output, which the valid/ready
+link allows, up to three blocks wait ready, and ``fe_ready`` then holds the
+front end off.
 
 ``fe_ready`` is high whenever the writer has a free input half and the ``clk``
 domain is out of reset (section 7).
@@ -221,10 +222,13 @@ then accepted whatever its error, because pass 3 has already overwritten pass
 ---------------
 
 The output runs from its own accumulator. Each cycle it adds ``OUT_STEP``; when
-the sum reaches ``OUT_MODULUS`` the modulus is subtracted and the cycle gives an
-output strobe. With 2,048 and 9,375 this gives exactly 245.76 Msps with strobes
-4 or 5 cycles apart. Supported settings give strobes 4 to 8 cycles apart
-(``4 * OUT_STEP <= OUT_MODULUS <= 8 * OUT_STEP``). The output rate is at its
+the sum reaches ``OUT_MODULUS`` the modulus is subtracted. The sum is
+k × ``OUT_STEP`` in the k-th cycle after the edge that accepts a stream's first
+sample. The strobe is high in the cycle after the one whose sum reaches
+``OUT_MODULUS``, and sections 5.2 to 5.5 count that cycle. With 2,048 and 9,375
+this gives exactly 245.76 Msps with strobes 4 or 5 cycles apart. Supported
+settings give strobes 4 to 8 cycles apart (``OUT_STEP >= 1`` and
+``4 * OUT_STEP <= OUT_MODULUS <= 8 * OUT_STEP``). The output rate is at its
 maximum with strobes 4 cycles apart.
 
 5.2 Streams and block start
@@ -250,16 +254,20 @@ sample of the block, so the pass count of a block never moves its output, and
 after a late block the schedule restarts from that block's input. The output
 unit loads the committed output fields again at the start of each block.
 
-The 1,025 strobes are counted after the cycle in which the last input sample
-is accepted, so a strobe in that cycle does not count. A new step and modulus
-take effect in the cycle after the block start, and a new envelope scale and
-envelope floor with the first sample of that block. Rates within a stream
-should keep the strobe gap at 4 cycles or more across such a change.
+The cycle in which a sample is accepted is the cycle that begins at the edge
+that takes it. The 1,025 strobes are counted after the cycle in which the last
+input sample is accepted, so a strobe in that cycle does not count, and the
+start strobe is the 1,025th counted strobe. A new step and modulus take effect
+in the cycle after the block start; the addition in the start strobe's own
+cycle still uses the old step. A new envelope scale and envelope floor take
+effect with the first sample of that block. Rates within a stream should keep
+the strobe gap at 4 cycles or more across such a change.
 
 When a block's output ends and the next block has begun to arrive but is not
 ready at the next strobe, ``STATUS.UNDERRUN`` is set and the output waits. When
 a block's output ends and no sample of a next block has been accepted, the
-output goes idle.
+output goes idle. A next block has begun to arrive when its first sample was
+accepted in or before the cycle of the strobe after the last sample.
 
 5.3 Envelope and phase
 ----------------------
@@ -322,7 +330,9 @@ given only for samples of processed blocks, and for that stop strobe.
 
 From the cycle in which the output unit reads sample k from its buffer to the
 cycle in which ``env_data`` and ``fcw`` show it, the latency is the same on both
-paths, at most 23 cycles. Section 8 derives it.
+paths, at most 23 cycles. Section 8 derives it. The read of a sample is in the
+cycle after its strobe, so ``env_valid`` is high in the 22nd cycle after the
+strobe.
 
 6. Configuration
 ================
@@ -395,7 +405,10 @@ APB transfer in progress       ends with ``apb_pslverr``, unless its         cut
 The ``clk`` side takes an APB request only after it has seen the request low
 since its own reset ended, and the ``pclk`` side starts no transfer while it
 sees the ``clk`` domain in reset. A transfer that finds the ``clk`` domain in
-reset at its start ends with ``apb_pslverr``.
+reset at its start ends with ``apb_pslverr``. The ``pclk`` side sees each edge of
+``rst_n`` within four ``clk`` and three ``pclk`` cycles. A transfer that starts
+inside that time after either edge may complete normally or end with
+``apb_pslverr``.
 
 All functional registers take a synchronous reset from their domain's reset
 synchronizer, whose own flip-flops stay out of the scan chains. The APB response
