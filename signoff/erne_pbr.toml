@@ -121,12 +121,12 @@ reason  = "asynchronous lock flag of the PLL, through a two-stage sync_cell into
 [[crossing]]
 scheme  = "qualified"
 from    = ["u_apb_bridge.reg_address", "u_apb_bridge.reg_write", "u_apb_bridge.reg_write_data"]
-reason  = "held in pclk registers from before the request until the acknowledge returns; clk takes them only after the synchronized request"
+reason  = "loaded in pclk at the edge that raises the request (APB_IDLE with apb_psel) and held until the acknowledge returns; clk takes them two synchronizer edges later at the earliest, and the func constraints bound the paths to 889 ps"
 
 [[crossing]]
 scheme  = "qualified"
 from    = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
-reason  = "loaded in clk one cycle before the acknowledge and held until the next request; pclk takes them after the synchronized acknowledge"
+reason  = "loaded in clk at the edge that raises the acknowledge (REG_CAPTURE) and held until the next request; pclk takes them two synchronizer edges later at the earliest, and the func constraints bound the paths to 889 ps"
 
 # ------------------------------------------------------------------------
 # Power
