@@ -9,6 +9,8 @@
 #   PLL_SDC     functional constraints
 #   PLL_SPEF    extracted parasitics; without it, placement estimates
 #   PLL_CORNER  name printed in the report
+# The script exits 1 when a pin misses setup or hold (slack below zero),
+# after the report and the full paths to the worst pins.
 
 foreach name {PLL_ODB PLL_LIBS PLL_SDC PLL_CORNER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -66,6 +68,8 @@ puts [format "%-12s %10s %10s" pin setup_ps hold_ps]
 set rows        {}
 set worst_setup 1e9
 set worst_hold  1e9
+set setup_miss  0
+set hold_miss   0
 foreach pin $data_pins {
   set name  [get_property $pin lib_pin_name]
   set setup [get_property $pin slack_max]
@@ -76,6 +80,8 @@ foreach pin $data_pins {
   }
   set worst_setup [expr {min($worst_setup, $setup)}]
   set worst_hold  [expr {min($worst_hold, $hold)}]
+  if {$setup < 0} { incr setup_miss }
+  if {$hold < 0} { incr hold_miss }
   lappend rows [list $name $setup $hold]
 }
 foreach row [lsort -dictionary -index 0 $rows] {
@@ -90,3 +96,15 @@ puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $worst_setup 
 
 report_checks -path_delay max -to $data_pins -format full_clock_expanded -digits 1
 report_checks -path_delay min -to $data_pins -format full_clock_expanded -digits 1
+
+# ------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------
+
+puts ""
+if {$setup_miss > 0 || $hold_miss > 0} {
+  puts [format "pll_pin_report: FAIL at corner %s, %d of %d pins miss setup, %d miss hold" \
+          $::env(PLL_CORNER) $setup_miss [llength $data_pins] $hold_miss]
+  exit 1
+}
+puts "pll_pin_report: PASS at corner $::env(PLL_CORNER), every pin meets setup and hold"

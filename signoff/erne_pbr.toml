@@ -179,6 +179,14 @@ patch   = "tests/faults/pll_pin_off_grid.patch"
 command = "python3 tests/check_pll_views.py"
 says    = "off the M5 track grid"
 
+# The PLL's slow view with 1.000 ns of hold at its data pins: the own check
+# of the PLL pins must fail on the final layout.
+[[fault]]
+patch   = "tests/faults/pll_pin_hold_miss.patch"
+command = "make own-pll-slow"
+says    = "pll_pin_report: FAIL at corner slow"
+needs   = ["$work/results/asap7/erne_pbr/eco/6_final.odb", "$work/results/asap7/erne_pbr/eco/6_final.spef"]
+
 [[fault]]
 patch   = "tests/faults/sdc_unmatched_pin.patch"
 command = "make ci-check-flow"

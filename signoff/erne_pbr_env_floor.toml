@@ -220,6 +220,14 @@ fails   = "equiv"
 needs   = ["$work/results/asap7/erne_pbr/eco/6_final.odb", "$work/results/asap7/erne_pbr/base/1_2_yosys.v",
            "build/env_floor/work/results/asap7/erne_pbr/base/1_2_yosys.v", "build/env_floor/start_nets.txt"]
 
+# The PLL's slow view with 1.000 ns of hold at its data pins: the own check
+# of the PLL pins must fail on the ECO's final layout.
+[[fault]]
+patch   = "tests/faults/pll_pin_hold_miss.patch"
+command = "make own-pll-slow OWN_ODB=build/erne_pbr/results/asap7/erne_pbr/env_floor/6_final.odb OWN_RESULTS=build/erne_pbr/results/asap7/erne_pbr/env_floor OWN_REPORTS=build/erne_pbr/reports/asap7/erne_pbr/env_floor/own"
+says    = "pll_pin_report: FAIL at corner slow"
+needs   = ["$work/results/asap7/erne_pbr/env_floor/6_final.odb", "$work/results/asap7/erne_pbr/env_floor/6_final.spef"]
+
 # Mutants that the block's bench cannot reach on the patched RTL either (the
 # same three survive sign-off's mutants there), caught by the patched copy's
 # unit benches
