@@ -258,12 +258,30 @@ env-floor-patch: env-floor-plan
 FLOOR_ECO_SETUP_MARGIN ?= 10
 FLOOR_ECO_HOLD_MARGIN  ?= 5
 
-env-floor: env-floor-patch
-	$(ORFS) FLOW_VARIANT=$(FLOOR_PATCH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ERNE_ECO_RESULTS=$(CURDIR)/$(FLOOR_RESULTS) ERNE_ECO_PIN_ACCESS=full ERNE_ECO_ROUTE=$(FLOOR_ECO_ROUTE) \
+# The round runs twice: the second reads the extraction of the first's
+# route, since the route of the repaired and guarded nets moved setup at
+# SS by up to 13 ps from the round's own estimate (-3.3 ps at sign-off
+# after the first round in runs/20).
+FLOOR_ROUND_VARIANT ?= env_floor_round
+FLOOR_ROUND_RESULTS := $(WORK)/results/asap7/erne_pbr/$(FLOOR_ROUND_VARIANT)
+FLOOR_ECO_ROUND = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ERNE_ECO_PIN_ACCESS=full ERNE_ECO_ROUTE=$(FLOOR_ECO_ROUTE) \
 	  ERNE_ECO_SETUP_MARGIN=$(FLOOR_ECO_SETUP_MARGIN) ERNE_ECO_HOLD_MARGIN=$(FLOOR_ECO_HOLD_MARGIN) \
 	  $(if $(FLOOR_GUARD),ERNE_ECO_GUARD=$(FLOOR_GUARD))
+
+.PHONY: env-floor-round env-floor-close
+
+env-floor-round: env-floor-patch
+	$(FLOOR_ECO_ROUND) FLOW_VARIANT=$(FLOOR_PATCH_VARIANT) ERNE_ECO_RESULTS=$(CURDIR)/$(FLOOR_ROUND_RESULTS)
+	$(ORFS) FLOW_VARIANT=$(FLOOR_ROUND_VARIANT) do-6_report
+
+env-floor-close:
+	test -f $(FLOOR_ROUND_RESULTS)/6_final.spef
+	$(FLOOR_ECO_ROUND) FLOW_VARIANT=$(FLOOR_ROUND_VARIANT) ERNE_ECO_RESULTS=$(CURDIR)/$(FLOOR_RESULTS)
 	$(ORFS) FLOW_VARIANT=$(FLOOR_VARIANT) do-6_report do-gds
+
+env-floor: env-floor-round
+	$(MAKE) --no-print-directory env-floor-close
 
 # The [frozen] exceptions of the ECO's sign-off, from the patch's report
 env-floor-frozen:
