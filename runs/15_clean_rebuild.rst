@@ -127,3 +127,24 @@ The DRC deck ran on its draw of 96 of the die's 476 windows and was not drawn
 again with other seeds for this layout; sign-off's ``routing`` check, which
 found run 13's misses, covers the whole die. The layout of run 15 was built
 on one machine only. Run 13's figures are those reported from its machine.
+
+6. PLL pin check with its verdict
+=================================
+
+The PLL pin reports of this run printed the worst slack over the 25 data
+pins and compared neither figure with zero, so they could not fail on a
+miss. The script now ends with a ``PASS`` or ``FAIL`` line and exits 1 on
+a negative slack (commit ``7bb011e``). This run's database was not on the
+machine where the mended script first ran, so the mended script was not
+run on it; the figures above are positive. The mended script ran on run
+20's rebuild of this
+release from a clean clone, whose layout differs from this run's from the
+tree stage on (``runs/20_clean_rebuild.rst``, section 4), as given in the
+following table.
+
+=============  ====================  ====================  ===========
+Layout         Slow, setup / hold    Fast, setup / hold    Exit
+=============  ====================  ====================  ===========
+run 15         +438.8 / n/a ps       n/a / +18.7 ps        not mended
+run 20         +438.4 / +149.9 ps    +654.7 / +18.8 ps     0 and 0
+=============  ====================  ====================  ===========

@@ -165,3 +165,25 @@ new master.
 * a route that keeps the goal of 860: the held route (other nets as
   special wires, which the router does not space corners from) with the
   guard only near its markers was not tried.
+
+6. PLL pin check with its verdict
+=================================
+
+The PLL pin reports of section 3 printed the worst slack over the 25 data
+pins and compared neither figure with zero, so they could not fail on a
+miss. The script now ends with a ``PASS`` or ``FAIL`` line and exits 1 on
+a negative slack (commit ``7bb011e``). This run's database was not on the
+machine where the mended script first ran, so the mended script was not
+run on it; the figures of section 3 are positive. The mended script ran
+on run 20's build of release 1.1 from a clean clone, which starts from
+that run's own release 1.0.1 layout and so differs from this run's
+(``runs/20_clean_rebuild.rst``, section 4), as given in the following
+table.
+
+================================  ====================  ====================  ===========
+Layout                            Slow, setup / hold    Fast, setup / hold    Exit
+================================  ====================  ====================  ===========
+run 19                            +439.2 / n/a ps       n/a / +18.3 ps        not mended
+run 20, after the second round    +438.8 / +149.5 ps    +655.0 / +18.3 ps     0 and 0
+================================  ====================  ====================  ===========
+
