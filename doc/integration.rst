@@ -385,20 +385,19 @@ Release 1.1 adds the envelope floor as a functional ECO on the routed
 layout of release 1.0.1 (the project's README, section 9). It is not signed
 off: its layout passes every check of its sign-off configuration but the
 ECO's goal on nets routed again, and its views were written and passed
-their QA (79 checks, 0 failed) in run 19
-(``runs/19_env_floor_guarded_route.rst``). The figures above are release 1.0.1's. The ECO keeps the outline, the pins and
+their QA (79 checks, 0 failed) in run 20
+(``runs/20_clean_rebuild.rst``). The figures above are release 1.0.1's. The ECO keeps the outline, the pins and
 their order, the placement of every cell of release 1.0.1 and its clock
 tree, with new cells added beside them; its route kept the wires of all
-but 1,893 nets. Integration takes the following again when release 1.1
+but 1,897 nets. Integration takes the following again when release 1.1
 is handed off:
 
 * the netlist, the SPEF, the GDS and the routed DEF, which all change;
-* the timing models: the models of run 19 differ from release 1.0.1's at
-  every corner (551 to 553 lines of release 1.0.1's file changed, by
-  ``diff``); the worst setup slack of ``func`` at SS is +1.0 ps and the
-  worst hold at FF +7.1 ps inside the block, against 7.3 and 8.0 ps in
-  release 1.0.1, so a top that times the block flat has almost no setup
-  margin inside it;
+* the timing models: the models of run 19 differed from release 1.0.1's
+  at every corner (551 to 553 lines of release 1.0.1's file changed, by
+  ``diff``), and run 20's were not compared with them; the worst setup
+  slack of ``func`` at SS is +10.0 ps and the worst hold at FF +7.6 ps
+  inside the block (run 20), against 7.3 and 8.0 ps in release 1.0.1;
 * the register map: 0x034 is ``ENV_FLOOR`` and no longer answers with
   ``apb_pslverr`` (``doc/interface.rst``).
 

@@ -54,10 +54,13 @@ Target                      What it does
                             changed nets over the other wires, with the nets whose wires end on a
                             pin's M2 bar apart from its access point, ``FLOOR_ROUTE = own``,
                             ``FLOOR_GUARD = m2``, runs/19), then ORFS's final report, which extracts it
-``env-floor``               the repair round of release 1.0.1 (``flow/eco.tcl``, the repaired nets
+``env-floor-round``         the repair round of release 1.0.1 (``flow/eco.tcl``, the repaired nets
                             over the other wires with the same guard, ``FLOOR_ECO_ROUTE = own``) on
-                            the extracted layout, then ORFS's final report and GDS of the variant
-                            ``env_floor``
+                            the extracted patch, then ORFS's final report, which extracts it
+                            (variant ``env_floor_round``)
+``env-floor-close``         the same round once more, on the extraction of the first round's route,
+                            then ORFS's final report and GDS of the variant ``env_floor`` (runs/20)
+``env-floor``               ``env-floor-round``, then ``env-floor-close``
 ``env-floor-signoff``       ``env-floor``, the own checks of release 1.0 on the ECO's layout and
                             ``signoff run signoff/erne_pbr_env_floor.toml``
 ``env-floor-views``         the hand-off views of release 1.1 and their QA, and the abstract compared
