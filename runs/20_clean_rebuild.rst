@@ -128,9 +128,11 @@ second level of the tree, 230 ps ahead of the launching flop.
 3. Cause and the second round
 =============================
 
-ORFS's extraction of the final layout (``6_final.spef``) and sign-off's
-(``parasitics/SS.spef``) are equal apart from their date line (``diff``),
-so the extraction is not the difference. A trial that gave the cut layers
+ORFS's extraction (``6_final.spef``) and sign-off's
+(``parasitics/SS.spef``) are equal apart from their date line (MD5 of both
+without it) on release 1.0.1's layout and on release 1.1's final one, and
+were of the same size on the first round's, where one net compared equal by
+``diff``; so the extraction is not the difference. A trial that gave the cut layers
 the platform's via resistances before ORFS's extraction (not committed)
 left the SPEF unchanged but for its date. The round's +10.03 ps is its
 estimate after the repairs on the base's wires, read before its route;
