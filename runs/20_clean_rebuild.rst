@@ -238,9 +238,8 @@ caught it in both runs of this record (sections 1 to 3).
 5. What was not run
 ===================
 
-* the held route of release 1.1 (other nets as special wires) with the
-  guard only near its markers, the one route not yet tried against the
-  ECO's goal on nets routed again;
+* the held route of release 1.1 (other nets as special wires), which run
+  21 tried next and stopped as it no longer converged;
 * ``signoff run ... --release`` of either configuration;
 * the hand-off views of release 1.0.1's layout of this run, apart from
   its abstract, which ``make env-floor-views`` compares.

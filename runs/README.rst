@@ -37,6 +37,7 @@ Run  Stage reached               Taps       WNS (ps)  TNS (ns)   Hold    Overflo
 18   make signoff, clean clone   12         +8.8      0          +7.7    0         0      82,591
 19   1.1 ECO, guarded own route  12         +1.0      0          +7.1    0         0      83,050
 20   both releases, clean clone  12         +10.0     0          +7.6    0         0      83,050
+21   1.1 ECO, held route         12         n/a       n/a        n/a     n/a       103    n/a
 ===  ==========================  =========  ========  =========  ======  ========  =====  ===========
 
 Records: ``01_first_synthesis.rst``, ``02_placement_16_taps.rst``,
@@ -55,7 +56,9 @@ clean clone once more, with the cause of the route's ``DRT-1231`` stops,
 and ``19_env_floor_guarded_route.rst``, release 1.1's layout routed over
 the other wires with the guard against those stops, and ``20_clean_rebuild.rst``, both
 releases rebuilt from a clean clone, with release 1.1's second repair round
-and the PLL pin check that fails on a miss. The TNS of run 04 is the start-point total of the
+and the PLL pin check that fails on a miss, and
+``21_env_floor_held_route.rst``, release 1.1's patch with the held route,
+stopped as it no longer converged. The TNS of run 04 is the start-point total of the
 repair's log; that of run 06 the endpoint total after the tree's repair, and
 its DRC count the router's after its first pass. The figures of runs 07, 08, 11, 12, 13 and 15
 are those of sign-off after the ECO stage (run 13's DRC count is sign-off's
@@ -64,7 +67,8 @@ run 14's are those of sign-off's ``routing`` and ``drc`` after its ECO; the step
 records. Run 16's slack is that of the first try's patched layout as its
 repair round read it (``FLW-1044``, ORFS's extraction), before any repair. The figures of runs 17 to 20
 are sign-off's on the final layout of release 1.1 (hold at FF); run 20's
-release 1.0.1 layout read +8.2 and +6.9 ps with 82,591 cells. Run 10's are those of the repair after global routing, on the
+release 1.0.1 layout read +8.2 and +6.9 ps with 82,591 cells. Run 21's DRC count is the
+router's lowest, in its 13th to 17th passes. Run 10's are those of the repair after global routing, on the
 global route's parasitics. Run 08 is ``make signoff`` from a clean clone and repeated run 07's
 figures; run 12 repeated run 11's layout with the same checksums, in one
 make. Cells
