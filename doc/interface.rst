@@ -136,7 +136,7 @@ Address    Name             Access  Reset           Fields
 0x018      ``OUT_MODULUS``  RW      0x0000249F      [15:0] output accumulator modulus
 0x01C      ``ENV_SCALE``    RW      0x0000136E      [15:0] envelope scale
 0x020      ``PLL_CONFIG``   RW      0x00000000      [7:0] PLL configuration
-0x024      ``COMMIT``       WO      0x00000000      [0] GO: 1 copies the live set into the committed set;
+0x024      ``COMMIT``       WO      0x00000000      [0] GO: 1 copies the live set into the committed set,
                                                     reads 0
 0x028      ``STATUS``       RO/W1C  0x00000000      [0] COMMIT_PENDING (RO), [1] PLL_LOCK (RO),
                                                     [2] UNDERRUN (W1C), [3] OUTPUT_ACTIVE (RO): high

@@ -258,7 +258,7 @@ The cycle in which a sample is accepted is the cycle that begins at the edge
 that takes it. The 1,025 strobes are counted after the cycle in which the last
 input sample is accepted, so a strobe in that cycle does not count, and the
 start strobe is the 1,025th counted strobe. A new step and modulus take effect
-in the cycle after the block start; the addition in the start strobe's own
+in the cycle after the block start. The addition in the start strobe's own
 cycle still uses the old step. A new envelope scale and envelope floor take
 effect with the first sample of that block. Rates within a stream should keep
 the strobe gap at 4 cycles or more across such a change.
